@@ -1,0 +1,110 @@
+TXGB design review
+==================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+had only the requirements and the plan. Each worked concrete cases through it.
+A second review of the plan added cases C1 to C3. Every finding below held for
+the plan, and the fix is in the specification. The last column names the
+testbench run or report that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Whole blocks dealt to lane k mod L leave some lane 0 words without a
+       block start (two-lane, frame 0: words 2, 5 and 7), so a transfer that
+       just misses one block waits a whole extra word. Latency spread 1.9 lane
+       cycles against 1.
+     - serious
+     - Every slot is cut into equal slices across the lanes, parity travels in
+       four 24-bit pieces in the next frame, so every lane 0 word holds a slot
+       start, and the framer admits each transfer at a fixed lane 0 word past
+       the read count seen at arrival.
+     - bench runs ``latency3`` and ``latency2`` (distribution over random
+       clock phases)
+   * - R2
+     - With lane 2's clock 100 ppm slow and fixed shares, lanes 0 and 1 drain
+       4 bits/us faster than they fill and send unwritten words after about
+       80 us.
+     - serious
+     - One frequency reference for both PHYs as an integration requirement.
+       A lane drives a word only when the synchronized write pointer shows it
+       written, and reports an underrun. The core also takes an occupancy of
+       48 words as an overflow. Either restarts the link.
+     - bench run ``ppm``
+   * - R3
+     - Lane 2's clock stops before lane 2 sees its run flag fall, so it keeps
+       read pointer 37 into the next three-lane start, reads stale words, and
+       stalls lanes 0 and 1.
+     - serious
+     - Separate run flags for lanes 0 and 1 and for lane 2. A lane with its
+       flag low clears its pointer and reports stopped. A link starts only
+       when every active lane is out of reset and stopped. ``lane2_rst_n`` is
+       held while ``lane2_clk`` is gated.
+     - bench run ``lane2_stop``
+   * - R4
+     - A 10 ns core reset resets the configuration copy, which only moves on
+       the next ring update, so the link never restarts. After a ring reset
+       alone, a capture shows defaults, and a read-modify-write clears the
+       enable.
+     - serious
+     - The core asks for a fresh copy when ``core_rst_n`` releases. Capture
+       shows both the update register and the applied configuration.
+     - bench runs ``reset_core`` and ``reset_ring``
+   * - R5
+     - The 256 initial credit pulses collide with credits for entries read in
+       the meantime, so credits are lost or, with a sender that keeps its
+       count through reset, 356 credits exist for 256 entries.
+     - minor
+     - One counter of credits owed (256 at reset, plus one per entry read,
+       minus one per pulse). The sender clears its count on ``core_rst_n``.
+     - bench run ``credit``
+   * - R6
+     - A forwarded clock made as data through a mux earns no common-path
+       credit, and 5% derates on 500 ps of unshared path use the whole
+       ±50 ps window.
+     - minor
+     - The forwarded clock is a clock path through a clock cell, split from
+       the output registers' clock within about 100 ps of the pins.
+     - per-lane output skew report at SS and FF, and the port budgets of the
+       lane data ports in sign-off
+   * - R7
+     - Latency was counted to the launch edge, while the requirement counts to
+       the pin, about 0.5 ns later at SS.
+     - minor
+     - The end point is the lane 0 pin, and the budget has a row for clock
+       insertion, clock-to-output and wire.
+     - latency report: bench figures plus the extracted pin delay at SS
+   * - C1
+     - Separate run flags for lanes 0 and 1, each with its own synchronizer,
+       can start the two lanes one lane cycle apart (2.0 ns of skew against
+       200 ps), and static timing cannot see it.
+     - serious
+     - Lanes 0 and 1 share one run flag, synchronized once into
+       ``lane01_clk``, which starts and stops both read pointers.
+     - every bench run: the scoreboard requires lanes 0 and 1 to carry slices
+       of the same slots on the same edge
+   * - C2
+     - A restart after a lane reset or an underrun applies a mode written in
+       advance, so a two-lane link with lane 2 held in reset becomes a
+       three-lane start that never happens.
+     - serious
+     - A restart reuses the applied mode and seed. New values load only at a
+       fresh start, after ``link_enable`` was cleared or after ``core_rst_n``.
+     - bench run ``lane2_stop`` (mode written while running, then a lane
+       reset)
+   * - C3
+     - Clearing ``link_enable`` had no defined stop. Dropping the run flags at
+       once loses about ten blocks whose credits were already returned, and
+       stopping at a frame end loses that frame's parity.
+     - serious
+     - An orderly stop: end admission, finish the frame with idle blocks,
+       send slots 0 to 3 of the next frame, seal each lane's last word with
+       zeros, drain, then lower the run flags. Unread ingress entries stay.
+     - bench run ``stop``

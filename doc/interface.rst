@@ -1,0 +1,354 @@
+TXGB interface
+==============
+
+This is what TXGB shows at its ports and in its register ring. The stream
+format, link control and reset behaviour are defined in the TXGB
+specification, and this document gives only what a user of the ports needs
+beyond it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``tl_data``
+     - in
+     - 128
+     - ``core_clk``
+     - west
+     - transfer payload
+   * - ``tl_ctrl``
+     - in
+     - 4
+     - ``core_clk``
+     - west
+     - transfer header (block bits 3:0)
+   * - ``tl_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - a transfer in this cycle
+   * - ``tl_credit``
+     - out
+     - 1
+     - ``core_clk``
+     - west
+     - one credit returned in this cycle
+   * - ``lane01_clk``
+     - in
+     - 1
+     -
+     - east
+     - word clock of lanes 0 and 1, 500 MHz
+   * - ``lane01_rst_n``
+     - in
+     - 1
+     - async
+     - east
+     - reset of lanes 0 and 1, active low
+   * - ``lane2_clk``
+     - in
+     - 1
+     -
+     - east
+     - word clock of lane 2, 625 MHz, gated off in two-lane operation
+   * - ``lane2_rst_n``
+     - in
+     - 1
+     - async
+     - east
+     - reset of lane 2, active low
+   * - ``lane0_data``
+     - out
+     - 80
+     - ``fwd0``
+     - east
+     - lane 0 word
+   * - ``lane0_fwd_clk``
+     - out
+     - 1
+     -
+     - east
+     - forwarded clock of lane 0
+   * - ``lane1_data``
+     - out
+     - 80
+     - ``fwd1``
+     - east
+     - lane 1 word
+   * - ``lane1_fwd_clk``
+     - out
+     - 1
+     -
+     - east
+     - forwarded clock of lane 1
+   * - ``lane2_data``
+     - out
+     - 64
+     - ``fwd2``
+     - east
+     - lane 2 word
+   * - ``lane2_fwd_clk``
+     - out
+     - 1
+     -
+     - east
+     - forwarded clock of lane 2
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     - register ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - ring reset, active low
+   * - ``ring_in``
+     - in
+     - 1
+     - ``ring_clk``
+     - north
+     - serial data in
+   * - ``ring_capture``
+     - in
+     - 1
+     - ``ring_clk``
+     - north
+     - load the shift register
+   * - ``ring_shift``
+     - in
+     - 1
+     - ``ring_clk``
+     - north
+     - shift one bit
+   * - ``ring_update``
+     - in
+     - 1
+     - ``ring_clk``
+     - north
+     - copy the shift register into the update register
+   * - ``ring_out``
+     - out
+     - 1
+     - ``ring_clk``
+     - north
+     - serial data out
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, low in functional operation
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - south
+     - bypasses the reset synchronizers, low in functional operation
+   * - ``scan_in``
+     - in
+     - 12
+     -
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 12
+     -
+     - south
+     - scan chain outputs, driven low until the chains are stitched
+
+Every input is sampled and every output launched on the rising edge of its
+clock.
+
+Transport link
+--------------
+
+A transfer is taken on each ``core_clk`` edge at which ``tl_valid`` is high
+and ``core_rst_n`` is released. Its ``tl_ctrl`` becomes the block header and
+``tl_data`` the payload, bit k of ``tl_data`` at block bit 4 + k.
+
+``tl_credit`` is high for one cycle per credit returned. After reset the block
+owes 256 credits, and it owes one more for each entry that leaves the buffer.
+The sender starts with no credits after ``core_rst_n`` and may send one
+transfer per credit received.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case in one cycle
+     - outcome
+   * - an entry leaves the buffer and a credit is returned
+     - the count owed is unchanged
+   * - a transfer arrives with 256 entries taken
+     - the transfer is dropped and ``credit_errors`` grows by one
+   * - a transfer arrives and an entry leaves, buffer full
+     - the transfer is dropped, because the arrival is judged on the
+       occupancy before the cycle
+   * - ``tl_valid`` while ``core_rst_n`` is asserted
+     - ignored
+   * - first cycle after ``core_rst_n`` releases
+     - a transfer is accepted, and the first credit pulse follows in the
+       next cycle
+
+Lanes
+-----
+
+Each lane drives one word per cycle of its lane clock. The word launches on
+the lane clock's rising edge and the forwarded clock is the lane clock itself,
+driven through a clock cell, so every data bit changes within ±50 ps of the
+forwarded clock's rising edge at the pins. The PHY centres its sampling clock.
+
+A stopped lane, a lane in reset and a lane after an underrun drive all-zero
+words. Lane 2 drives zeros in two-lane operation.
+
+Register ring
+-------------
+
+The ring is a 170-bit shift register with an update register for the
+configuration. On a ``ring_clk`` edge:
+
+* with ``ring_capture`` high, the shift register loads the snapshot below;
+* otherwise, with ``ring_shift`` high, it shifts one place toward
+  ``ring_out``: bit i takes bit i + 1, and bit 169 takes ``ring_in``;
+* with ``ring_update`` high, the update register takes shift register bits
+  24:0 as they were before the edge, whatever else happens on that edge.
+
+``ring_out`` is shift register bit 0. Shifting 170 bits out and in reads every
+field and writes the configuration, whose bits are the first 25 shifted in.
+Capture and update on one edge write the update register from the old shift
+contents and load the snapshot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - access
+     - reset
+     - captured from
+   * - 0
+     - ``link_enable``
+     - read, write
+     - 0
+     - update register
+   * - 1
+     - ``three_lane``
+     - read, write
+     - 1
+     - update register
+   * - 24:2
+     - ``seed``
+     - read, write
+     - ``23'h7FFFFF``
+     - update register
+   * - 25
+     - ``applied_enable``
+     - read
+     - 0
+     - core's configuration copy
+   * - 26
+     - ``applied_three_lane``
+     - read
+     - 1
+     - mode latched at the last fresh start
+   * - 49:27
+     - ``applied_seed``
+     - read
+     - ``23'h7FFFFF``
+     - seed latched at the last fresh start
+   * - 81:50
+     - ``data_blocks``
+     - read
+     - 0
+     - data blocks issued by the framer
+   * - 113:82
+     - ``idle_blocks``
+     - read
+     - 0
+     - idle blocks issued by the framer
+   * - 137:114
+     - ``fec_frames``
+     - read
+     - 0
+     - frames whose block 11 was issued
+   * - 153:138
+     - ``credit_errors``
+     - read
+     - 0
+     - transfers dropped on a full buffer
+   * - 169:154
+     - ``lane_underruns``
+     - read
+     - 0
+     - underruns and overflows that restarted the link
+
+The counters wrap. They and the applied fields are reset by ``core_rst_n``,
+and the ring's copies of them by ``ring_rst_n``. Only ``ring_rst_n`` resets
+the update register.
+
+Handshakes
+~~~~~~~~~~
+
+After each update the ring sends the update register to the core through a
+request and acknowledge handshake. The core's copy changes only when a
+handshake completes. The core also requests a copy when ``core_rst_n``
+releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - an update while a copy is under way
+     - the copy under way completes with the old value, and a second
+       handshake then carries the new one. The core ends with the last value
+       written.
+   * - several updates during one handshake
+     - only the last value is carried by the next handshake
+   * - ``core_rst_n`` releases
+     - the core asks for a copy, and the ring sends the update register as it
+       then stands, within about 10 ring cycles
+   * - ``ring_rst_n`` alone
+     - no handshake starts, and the core keeps its copy. A capture then
+       shows the update register's reset values in bits 24:0 and the core's
+       copy and applied mode and seed in bits 49:25.
+   * - a capture on the edge at which a new snapshot arrives
+     - the capture loads the snapshot held before that edge
+   * - snapshot age
+     - the core publishes a new snapshot as soon as the previous handshake
+       ends, about every eight ring cycles, so a capture shows counters up to
+       about 1 us old
+
+FIFO entries
+~~~~~~~~~~~~
+
+A lane FIFO entry is written on ``core_clk`` and read on its lane clock. The
+read side drives a word only when the synchronized write pointer shows its
+entry written. If an entry is read in the same period that it is written, the
+read data is discarded and the lane records an underrun. Pacing keeps at least
+two words between writer and reader in normal operation, so that never
+happens without a lane clock at the wrong frequency.

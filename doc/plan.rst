@@ -1,0 +1,597 @@
+TXGB specification
+==================
+
+TXGB is the transmit gearbox and lane distributor of one USB4 version 2 host
+router port. It takes transport transfers from the west on a 128-bit
+credit-based link, frames them into 132-bit blocks, scrambles the payload,
+protects every frame of 12 blocks with two interleaved Reed-Solomon codewords,
+and deals the coded stream onto two or three 40 Gb/s lanes that leave on the
+east edge, each with a forwarded clock. The block is built in ASAP7, runs its
+core at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), and is hardened as one
+flat level named ``txgb``.
+
+The ports and the register ring are defined in the interface specification
+(the document "TXGB interface"). This document fixes the stream format, the
+units, the clocks, the latency budget and the floorplan.
+
+Units and data flow
+-------------------
+
+Data flows west to east through these units, all on ``core_clk`` up to the
+lane FIFOs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - job
+   * - ``u_ingress``
+     - ``txgb_ingress``
+     - west input register, four ``fakeregfile_128x64`` banks (``u_bank0`` to
+       ``u_bank3``), a 256-entry control store, credit counter
+   * - ``u_link``
+     - ``txgb_link``
+     - configuration copy, link start, stop and restart, lane run flags,
+       status counters
+   * - ``u_framer``
+     - ``txgb_framer``
+     - data and idle blocks, frame count, pacing, fixed-latency admission
+   * - ``u_scrambler``
+     - ``txgb_scrambler``
+     - additive scrambling of the 128 payload bits
+   * - ``u_rs_encoder``
+     - ``txgb_rs_encoder``
+     - two interleaved RS(105,99) codewords, parity pieces
+   * - ``u_slot_repeater``
+     - ``txgb_slot_register``
+     - one register stage on the slot bus toward the gearbox
+   * - ``u_gearbox``
+     - ``txgb_gearbox``
+     - slicing, and one rotator and staging register per lane (``u_lane0``
+       to ``u_lane2``)
+   * - ``u_fifo0`` to ``u_fifo2``
+     - ``txgb_lane_fifo``
+     - two-clock lane FIFOs on five ``fakeregfile_64x64`` macros
+   * - ``u_lane01_out``, ``u_lane2_out``
+     - ``txgb_lane_out``
+     - lane read control, output registers, forwarded clocks
+   * - ``u_ring``
+     - ``txgb_ring``
+     - register-ring slave on ``ring_clk``
+
+Stream format
+-------------
+
+Blocks
+~~~~~~
+
+A block has 132 bits. Bits 3:0 are the header and bits 131:4 are the payload.
+A data block takes its header from ``tl_ctrl`` and its payload from
+``tl_data`` (block bit 4 + k is ``tl_data[k]``). An idle block has header
+``4'hC`` and an all-zero payload before scrambling. The sender must not use
+``4'hC`` on ``tl_ctrl``. A transfer that does is still sent and counted as
+data, but a receiver will take it for an idle block.
+
+The framer sends an idle block whenever it issues a slot and has no admitted
+transfer for it.
+
+Scrambler
+~~~~~~~~~
+
+The payload is scrambled by adding a binary sequence a(n) to it. The header
+and the parity pieces are not scrambled. At each link start the sequence is
+loaded from the 23-bit seed of the applied configuration:
+
+* a(n) = seed[n] for n = 0 to 22,
+* a(n+23) = a(n+21) xor a(n+16) xor a(n+8) xor a(n+5) xor a(n+2) xor a(n).
+
+This is the recurrence of x^23 + x^21 + x^16 + x^8 + x^5 + x^2 + 1. Payload
+bit k of block m, counting every block (data or idle) from 0 at the link start,
+is XORed with a(128m + k). A seed of zero gives an all-zero sequence, so the
+payload goes out unscrambled. The RTL advances the state by 128 steps in one
+cycle, as a fixed XOR network.
+
+FEC frames and parity
+~~~~~~~~~~~~~~~~~~~~~
+
+A frame is 12 consecutive blocks, numbered 0 to 11 from the link start. Its
+1,584 bits form the frame bit string, in which frame bit 132b + j is bit j of
+block b. Byte m of the frame (m = 0 to 197) holds frame bits 8m to 8m + 7,
+with frame bit 8m as the byte's least significant bit. Even bytes are the
+message of codeword A and odd bytes that of codeword B, so each codeword has
+exactly 99 message bytes. Byte 0 (and byte 1 for B) is the coefficient of
+highest degree.
+
+Each codeword is RS(105,99) over GF(2^8) with the field polynomial
+x^8 + x^4 + x^3 + x^2 + 1 (``0x11D``), primitive element alpha = ``0x02`` and
+generator g(x) = (x + alpha^0)(x + alpha^1) ... (x + alpha^5), which is
+
+    g(x) = x^6 + 3Fh x^5 + 01h x^4 + DAh x^3 + 20h x^2 + E3h x + 26h.
+
+The parity of a codeword is m(x) x^6 mod g(x), six bytes P5 to P0, P5 the
+coefficient of x^5. The 96 parity bits of a frame form the string Q, in
+which byte 2i of Q is byte P(5-i) of codeword A and byte 2i + 1 is byte
+P(5-i) of codeword B (i = 0 to 5), least significant bit first as above.
+
+The parity of frame n travels in the next frame as four 24-bit pieces. Piece q
+holds Q bits 24q to 24q + 23 and follows block q of frame n + 1. The frame
+before a link start counts as all zeros, so the pieces in frame 0 are zero.
+
+Slots and lanes
+~~~~~~~~~~~~~~~
+
+A slot is one block, with its parity piece if it carries one. Slots 0 to 3 of
+a frame have 156 bits (the block in bits 131:0 and the piece in bits 155:132).
+Slots 4 to 11 have 132 bits. A frame is therefore 1,680 bits.
+
+With L active lanes (L = 2 or 3) each slot of S bits is cut into L equal
+slices of w = S / L bits. Slice k, slot bits kw to kw + w - 1, goes to lane k,
+lowest bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - lanes
+     - slice of a 156-bit slot
+     - slice of a 132-bit slot
+     - bits per lane and frame
+   * - three-lane
+     - 0, 1, 2
+     - 52
+     - 44
+     - 560
+   * - two-lane
+     - 0, 1
+     - 78
+     - 66
+     - 840
+
+Each lane packs its slices into words, first bit in word bit 0. Lanes 0 and 1
+use 80-bit words and lane 2 uses 64-bit words. Stream bit n of a lane since the
+link start is bit n mod W of lane word floor(n / W), for word width W. Every
+lane carries the same number of bits from every slot, and a block always
+starts on lane 0. Because no lane 0 slice is longer than 80 bits, every lane 0
+word contains the start of at least one slot.
+
+When a link stops in an orderly way, each lane's last partly filled word is
+written with its unused bits at zero.
+
+Throughput
+~~~~~~~~~~
+
+In three-lane operation each lane moves 40 bits per ns, 120 Gb/s in all. A
+frame of 1,680 bits leaves in 14.0 ns, so a slot is due every 1.17 core cycles
+and the core issues a slot in 86% of its cycles. With a backlog in the ingress
+buffer every slot is a data block, and the coded rate (data blocks and parity
+pieces) equals the lane rate, 120 Gb/s. In two-lane operation a slot is due
+every 1.75 core cycles, for 80 Gb/s.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func period
+     - shift period
+     - domain
+   * - ``core_clk``
+     - west port
+     - 1.000 ns
+     - 5.0 ns
+     - ingress to gearbox, FIFO write sides
+   * - ``lane01_clk``
+     - east port
+     - 2.000 ns
+     - 5.0 ns
+     - FIFO read sides and outputs of lanes 0 and 1
+   * - ``lane2_clk``
+     - east port
+     - 1.600 ns
+     - 5.0 ns
+     - FIFO read side and outputs of lane 2
+   * - ``ring_clk``
+     - north port
+     - 10.000 ns
+     - 5.0 ns
+     - register ring
+   * - ``fwd0``, ``fwd1``
+     - ``lane0_fwd_clk``, ``lane1_fwd_clk``
+     - 2.000 ns
+     -
+     - generated from ``lane01_clk``
+   * - ``fwd2``
+     - ``lane2_fwd_clk``
+     - 1.600 ns
+     -
+     - generated from ``lane2_clk``
+
+The four source clocks are asynchronous to each other. Setup uncertainty is
+3% of each period and hold uncertainty 10 ps, in both modes.
+
+Each domain has its own active-low reset port. It is asserted asynchronously
+and released through a two-stage reset synchronizer of its own domain. All
+other registers reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. In ``test_mode`` each synchronizer passes its port
+straight through, so the resets are controlled from the pins during scan.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signal
+     - scheme
+   * - core
+     - lane
+     - FIFO write pointers (Gray), run flags
+     - two-stage synchronizer
+   * - core
+     - lane
+     - FIFO words in the macros
+     - qualified by the synchronized write pointer
+   * - lane
+     - core
+     - read pointers (Gray), stopped and in-reset flags
+     - two-stage synchronizer
+   * - lane
+     - core
+     - underrun events
+     - toggle and synchronizer (pulse synchronizer)
+   * - ring
+     - core
+     - configuration
+     - request and acknowledge handshake
+   * - core
+     - ring
+     - status snapshot and applied configuration
+     - request and acknowledge handshake
+
+Each Gray pointer path gets a maximum delay no longer than the faster of its
+two clock periods, so that a pointer never arrives with bits from two values.
+
+Integration requirements
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* PHY A and PHY B take one frequency reference, so that ``lane01_clk`` and
+  ``lane2_clk`` differ only in phase. The lanes carry equal shares of every
+  slot, and no fixed share can follow two free-running lane clocks.
+* ``lane2_rst_n`` is held asserted while ``lane2_clk`` is gated.
+* The sender clears its own credit count while ``core_rst_n`` is asserted.
+* Lanes 0 and 1 land at the PHY within 200 ps of each other. ``lane01_clk``
+  enters between their pins for that reason.
+
+Core pipeline and latency
+-------------------------
+
+Latency runs from the ``core_clk`` edge that captures a transfer in the west
+input register to the time its first bit appears at a lane 0 pin. The limit is
+13 core cycles plus 6 ``lane01_clk`` cycles, 25.0 ns, with the buffers empty,
+and its spread over runs with random clock phases is at most one lane cycle,
+2.0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core cycle
+     - stage
+   * - 1
+     - west input register (arrival)
+   * - 2
+     - bank write
+   * - 3, 4
+     - bank read, read data register
+   * - 5
+     - framer
+   * - 6
+     - scrambler
+   * - 7
+     - RS encoder
+   * - 8
+     - slot repeater
+   * - 9, 10
+     - slicing and rotation, staging register
+   * - 11
+     - FIFO write
+   * - up to 2
+     - admission wait
+
+Fixed-latency admission
+~~~~~~~~~~~~~~~~~~~~~~~
+
+If the framer put a transfer into the next free slot, its latency would vary by
+the slot spacing plus the position of the slot in its lane word, over 2 ns.
+Instead each transfer gets a target lane 0 word when it arrives, and the
+framer puts it into the first slot that starts in that word or later.
+
+The core keeps ``rd0_count``, a 10-bit count of lane 0 words read. It
+advances by one whenever the synchronized lane 0 read pointer advances by one,
+ignores any other change (a lane clearing its pointer), and resets only with
+``core_rst_n``. The framer numbers its lane 0
+words on the same scale: at each link start its issue word is set to
+``rd0_count``.
+
+* On arrival the transfer is stored with the target word
+  T = ``rd0_count`` + ``ADMIT_WORDS`` (modulo 1,024), where ``ADMIT_WORDS`` is
+  11.
+* The head transfer goes into a slot whose lane 0 start word S meets
+  (T - S) mod 1,024 = 0 or (T - S) mod 1,024 >= 16. Otherwise the slot is an
+  idle block. A target from before a long stop can wrap into the 15 words
+  ahead and then waits at most 15 words, which only happens with a backlog.
+* The framer issues a slot only if its lane 0 start word S meets
+  (S - ``rd0_count``) mod 1,024 < ``LEAD_WORDS``, where ``LEAD_WORDS`` is 9.
+  This pacing keeps a fixed count of bits in flight ahead of the reader, with
+  no report back from the staging registers.
+
+Let t be the arrival edge. ``rd0_count`` seen at t counts the reads that
+happened before about t - 3 ns (lane read pointer register, two synchronizer
+stages and the count register). The last counted read therefore lies in
+[t - 5, t - 3) ns, and word T is read 2 x 11 = 22 ns after the word that
+follows it. The word appears at the pin one lane cycle after its read (output
+register) plus about 0.5 ns at SS (clock insertion, clock-to-output and
+wire). The latency is then
+
+    L in [2 ADMIT_WORDS - 0.5, 2 ADMIT_WORDS + 1.5) ns = [21.5, 23.5) ns,
+
+which meets 25.0 ns with 1.5 ns to spare, and spreads by less than 2.0 ns.
+Pacing places word T within reach two to three cycles after the transfer
+reaches the framer: at t + 4 ``rd0_count`` has moved on by two words, so slots
+up to word T - 1 may issue, and word T opens with the next read that the core
+sees. The admission wait is thus one or two cycles, as budgeted.
+
+The bits must be in the FIFO in time. The slot that completes word T reaches
+the FIFO by t + 14 ns at the latest (admission at t + 6, one more slot, six
+stages). Word T is read no earlier than t + 19 ns and driven at t + 21 ns. The
+lane checks the synchronized write pointer when it drives a word, not when it
+reads it, so the write must precede the drive by the two synchronizer stages,
+4 ns, and the margin is 3 ns (1 ns after a late synchronizer decision).
+
+FIFO target
+~~~~~~~~~~~
+
+Pacing holds the issue word at most ``LEAD_WORDS`` - 1 = 8 words past
+``rd0_count``, which itself lags the reader by about 1.5 words. About three
+words are in the pipeline between framer and FIFO. The steady lane 0 FIFO
+occupancy is therefore about 8 - 1.5 - 3 = 3.5 words, and at least two words
+always separate writer and reader. Lane 1 is read
+in step with lane 0. Lane 2 is read on its own clock at the same bit rate, so
+its occupancy differs from lane 0's by the phase of its clock, less than two
+words.
+
+At a link start the framer fills the lanes with idle blocks until pacing stops
+it, and the run flags rise once lane 0 has ``START_WORDS`` = 6 words written.
+The FIFOs have 64 entries, so they never fill in normal operation.
+
+Link control
+------------
+
+Configuration
+~~~~~~~~~~~~~
+
+The ring holds the configuration that software writes: ``link_enable``,
+``three_lane`` and the 23-bit ``seed``. The core keeps its own copy, taken
+through a request and acknowledge handshake after each ring update. When
+``core_rst_n`` releases, the core asks the ring for a fresh copy, so a core
+reset alone never loses the configuration.
+
+The applied mode and seed are latched from the copy at a fresh start, that is
+the first start after ``core_rst_n`` or after ``link_enable`` was cleared. A
+restart after a lane reset, an underrun or an overflow reuses the applied mode
+and seed, whatever has been written since. A mode written while the link runs
+therefore waits for the next fresh start.
+
+Start
+~~~~~
+
+A link starts when the core's copy has ``link_enable`` set and every active
+lane (lanes 0 and 1, and lane 2 in three-lane operation) is out of reset and
+reports that it has stopped. At the start the core:
+
+1. latches mode and seed if the start is fresh,
+2. resets the frame count, scrambler, parity (previous frame all zeros),
+   fill offsets and FIFO write pointers, and sets the framer's issue word to
+   ``rd0_count``,
+3. issues idle blocks under pacing until lane 0 has ``START_WORDS`` words
+   written,
+4. raises the run flags of the active lanes, and admits transfers.
+
+Lanes 0 and 1 share one run flag, synchronized once into ``lane01_clk``, so
+both start on the same lane clock edge and stay in step. Lane 2 has its own
+flag, which stays low in two-lane operation.
+
+Orderly stop
+~~~~~~~~~~~~
+
+When the copy's ``link_enable`` is cleared while the link runs, the core
+
+1. stops admitting transfers, which stay in the ingress buffer,
+2. completes the current frame with idle blocks,
+3. sends slots 0 to 3 of the next frame as idle blocks, so that the parity of
+   the last frame goes out,
+4. has every lane write its last partial word with zero fill,
+5. waits until every active lane has read all words written, as the core sees
+   the read pointers, and
+6. lowers the run flags.
+
+No transfer that was admitted is lost. Setting ``link_enable`` again during
+steps 1 to 6 takes effect as a fresh start after the stop completes.
+
+Lane run and stop
+~~~~~~~~~~~~~~~~~
+
+A lane whose run flag (as synchronized) is high reads one word every lane
+cycle, from read pointer 0 onwards, and drives it from its output registers
+one cycle later. A lane whose run flag is low holds its read pointer at 0,
+drives all-zero words and reports that it has stopped. The forwarded clocks
+run whenever the lane clocks run.
+
+A lane reads its next entry on every lane cycle while it runs and drives the
+word in the next cycle. A word whose entry the synchronized write pointer does
+not yet show as written when the word would be driven is an underrun. The lane
+then drives an all-zero word in its place, stops reading, drives all-zero
+words until its run flag falls, and sends an underrun event to the core. No
+unwritten word ever reaches the pins. The core also watches each active lane's
+occupancy as it sees it, and takes 48 words or more as an overflow. Both come
+only from a lane clock at another frequency (see the integration
+requirements). On either the core restarts the link and adds one to
+``lane_underruns``.
+
+Restart
+~~~~~~~
+
+A restart happens after an underrun, an overflow, or a reset of an active lane
+(``lane01_rst_n``, or ``lane2_rst_n`` in three-lane operation). The core
+
+1. stops issuing slots, clears the slots in flight between framer and FIFOs,
+   the staging registers and the FIFO write pointers,
+2. lowers the run flags of all lanes at once,
+3. keeps the ingress contents, and
+4. starts again (not fresh) once every active lane is out of reset and
+   stopped.
+
+Transfers already taken from the ingress buffer and not yet read out by lane
+0 are lost. Their credits were returned when they left the buffer, and they
+are counted in ``data_blocks``. The new link begins with frame 0, zero parity
+pieces and a reseeded scrambler.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - clears the ingress buffer, the credit counter (256 at release), the
+       coded stream, the counters and the configuration copy. ``tl_credit`` is
+       low and ``tl_valid`` is ignored while it is asserted. The run flags fall,
+       so the lanes stop and drive zeros. After release the core fetches the
+       configuration and starts fresh if ``link_enable`` is set.
+   * - ``lane01_rst_n``
+     - resets the read sides and outputs of lanes 0 and 1 to zero. The core
+       restarts the link as above once lanes 0 and 1 are out of reset.
+   * - ``lane2_rst_n``
+     - resets the read side and output of lane 2 to zero. In three-lane
+       operation the core restarts the link. In two-lane operation it has no
+       effect on the core.
+   * - ``ring_rst_n``
+     - resets the ring's shift and update registers to their reset values.
+       Traffic and the core's configuration copy continue, and no handshake
+       starts. ``ring_capture``, ``ring_shift`` and ``ring_update`` are ignored
+       while it is asserted.
+
+Ingress and credits
+-------------------
+
+The ingress buffer holds 256 entries. Entries 0 to 127 live in banks 0 (bits
+63:0) and 1 (bits 127:64), entries 128 to 255 in banks 2 and 3. The header
+and the admission target of each entry live in a 256 x 14 flop array beside
+the banks. Entries are written and read in order.
+
+The core keeps one counter of credits owed to the sender. It is 256 when
+``core_rst_n`` releases, grows by one for each entry read out, and falls by one
+for each ``tl_credit`` pulse, at most one a cycle. A transfer that arrives
+with all 256 entries taken is dropped and counted in ``credit_errors``.
+
+Register ring
+-------------
+
+``u_ring`` is a data register on ``ring_clk`` with the capture, shift and
+update discipline of an IEEE 1149.1 data register, as in "Learning system for
+IC security", sections 2.1.3 (Registers) and 2.1.4 (Test Access Port (TAP)
+Controller). The ring control inputs take the place of the TAP controller's
+Capture-DR, Shift-DR and Update-DR states. The field layout is in the
+interface specification.
+
+The core publishes a status snapshot and the applied configuration to the ring
+domain through a second handshake, which repeats continuously. Capture loads
+the last snapshot that arrived.
+
+Sizing
+------
+
+The gearbox staging depth per lane, ``STAGING_BLOCKS``, holds that many of the
+lane's largest slices, rounded up to whole words. It was planned at 3 and may
+lie between 2 and 4 without a change in throughput, because every slice is
+written in the cycle after it arrives and each full word leaves in the next
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``STAGING_BLOCKS``
+     - lanes 0 and 1 (80-bit words)
+     - lane 2 (64-bit words)
+   * - 2
+     - 160 bits
+     - 128 bits
+   * - 3
+     - 240 bits
+     - 192 bits
+   * - 4
+     - 320 bits
+     - 256 bits
+
+The value chosen after the first synthesis, and the cell counts that decided
+it, are in the run records.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long axis west to east, sized at the
+first synthesis for 52% utilization and fixed at RTL freeze. The nine macros
+take 2,294 um2. The units sit in data-flow order from west to east.
+
+::
+
+                 north: ring_clk ring_rst_n ring_in ring_out ring_capture ring_shift ring_update
+   +--------------------------------------------------------------------------------+
+   | [b0][b1]                                                    [f2] [f0a][f0b]  o |  lane 2
+ W | [b2][b3] ingress > framer > scrambler > RS > rpt > gearbox lanes 0,1,2  ...  u |  lane 0
+   |                                                             [f1a][f1b]       t |  lane 1
+   +--------------------------------------------------------------------------------+
+                 south: scan_en test_mode scan_in scan_out
+
+* West edge: ``tl_*``, ``core_clk`` and ``core_rst_n``, centred on the data
+  path.
+* East edge from north to south: lane 2, lane 0, then lane 1. Each lane's
+  forwarded clock pin stands in the middle of its data pins. ``lane2_clk``
+  enters at lane 2 and ``lane01_clk`` between lanes 0 and 1.
+* The ingress banks stand upright in two columns of two near the west edge,
+  pin edges facing east. The FIFO macros stand upright west of the output
+  registers, pins facing west toward the gearbox.
+* Every macro is flush with a core edge or leaves room for tapped rows.
+* ``u_ring`` sits near the north edge, scan ports on the south edge.
+
+Signals route on M1 to M7. M8 and M9 carry only power. Static IR drop is at
+most 3% per rail, counting 3 mW for each SRAM macro.
+
+Clock trees
+~~~~~~~~~~~
+
+Each source clock has its own tree, with at most 80 ps of skew and 350 ps of
+insertion delay in its domain. The macros' clock pins hang on the register
+tree. Each lane's output registers and its forwarded-clock driver share one
+balanced leaf group. The forwarded clock is a clock path through a clock cell,
+never data through a mux, so the shared tree earns common-path credit. Its
+split from the registers' clock lies within about 100 ps of the pins, because
+5% early and late derates on 500 ps of unshared path would spend the whole
+±50 ps window.
+
+Test
+----
+
+Scan chains stay within one clock domain, so no lockup latches are needed.
+There are 12 chains: 9 on ``core_clk`` of at most 1,000 flops each, and one
+each on ``lane01_clk``, ``lane2_clk`` and ``ring_clk``. In ``shift`` every
+source clock runs at 200 MHz, ``scan_en`` and ``test_mode`` are held high, and
+the clock gates are opened by their test enable. No chain ends on a
+synchronizer's first stage. Macros are not in chains.
