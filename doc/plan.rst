@@ -95,7 +95,8 @@ cycle, as a fixed XOR network.
 FEC frames and parity
 ~~~~~~~~~~~~~~~~~~~~~
 
-A frame is 12 consecutive blocks, numbered 0 to 11 from the link start. Its
+A frame is 12 consecutive blocks, numbered 0 to 11 from the link start. The
+codewords cover the blocks as sent, after scrambling. A frame's
 1,584 bits form the frame bit string, in which frame bit 132b + j is bit j of
 block b. Byte m of the frame (m = 0 to 197) holds frame bits 8m to 8m + 7,
 with frame bit 8m as the byte's least significant bit. Even bytes are the
