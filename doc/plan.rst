@@ -421,6 +421,10 @@ When the copy's ``link_enable`` is cleared while the link runs, the core
    the read pointers, and
 6. lowers the run flags.
 
+A running lane reads on every cycle, so after the last word it reads past the
+write pointer and records an underrun. The core expects that during a stop and
+does not count it.
+
 No transfer that was admitted is lost. Setting ``link_enable`` again during
 steps 1 to 6 takes effect as a fresh start after the stop completes.
 
