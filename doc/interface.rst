@@ -191,6 +191,12 @@ A transfer is taken on each ``core_clk`` edge at which ``tl_valid`` is high
 and ``core_rst_n`` is released. Its ``tl_ctrl`` becomes the block header and
 ``tl_data`` the payload, bit k of ``tl_data`` at block bit 4 + k.
 
+Each reset port is released through a two-stage synchronizer. The logic of
+the domain leaves reset on the second rising edge of its clock after the port
+rises and works normally from the third edge on. For the transport link,
+``tl_valid`` is sampled and the first ``tl_credit`` pulse is launched from the
+third ``core_clk`` edge after ``core_rst_n`` rises.
+
 ``tl_credit`` is high for one cycle per credit returned. After reset the block
 owes 256 credits, and it owes one more for each entry that leaves the buffer.
 The sender starts with no credits after ``core_rst_n`` and may send one
@@ -210,9 +216,6 @@ transfer per credit received.
        occupancy before the cycle
    * - ``tl_valid`` while ``core_rst_n`` is asserted
      - ignored
-   * - first cycle after ``core_rst_n`` releases
-     - a transfer is accepted, and the first credit pulse follows in the
-       next cycle
 
 Lanes
 -----
