@@ -331,28 +331,32 @@ words on the same scale: at each link start its issue word is set to
   This pacing keeps a fixed count of bits in flight ahead of the reader, with
   no report back from the staging registers.
 
-Let t be the arrival edge. ``rd0_count`` seen at t counts the reads that
-happened before about t - 3 ns (lane read pointer register, two synchronizer
-stages and the count register). The last counted read therefore lies in
-[t - 5, t - 3) ns, and word T is read 2 x 11 = 22 ns after the word that
-follows it. The word appears at the pin one lane cycle after its read (output
-register) plus about 0.5 ns at SS (clock insertion, clock-to-output and
-wire). The latency is then
+Let t be the arrival edge. The target stored at t counts the reads that
+happened before about t - 4 ns (lane read pointer register, two synchronizer
+stages, the count register and the target register). The last counted read
+therefore lies in [t - 6, t - 4) ns, and word T is read 2 x (11 + 1) = 24 ns
+after it, at t + 18 to t + 20 ns. The word is launched from the output
+register one lane cycle after its read, and reaches the pin about 0.5 ns later
+at SS (clock insertion, clock-to-output and wire). The latency is then
 
-    L in [2 ADMIT_WORDS - 0.5, 2 ADMIT_WORDS + 1.5) ns = [21.5, 23.5) ns,
+    L in [2 ADMIT_WORDS - 1.5, 2 ADMIT_WORDS + 0.5) ns = [20.5, 22.5) ns,
 
-which meets 25.0 ns with 1.5 ns to spare, and spreads by less than 2.0 ns.
-Pacing places word T within reach two to three cycles after the transfer
-reaches the framer: at t + 4 ``rd0_count`` has moved on by two words, so slots
-up to word T - 1 may issue, and word T opens with the next read that the core
-sees. The admission wait is thus one or two cycles, as budgeted.
+which meets 25.0 ns with 2.5 ns to spare, and spreads by less than 2.0 ns. The
+bench's latency runs measure the launch time over random clock phases; adding
+the extracted pin delay gives the figure at the pin.
 
-The bits must be in the FIFO in time. The slot that completes word T reaches
-the FIFO by t + 14 ns at the latest (admission at t + 6, one more slot, six
-stages). Word T is read no earlier than t + 19 ns and driven at t + 21 ns. The
-lane checks the synchronized write pointer when it drives a word, not when it
-reads it, so the write must precede the drive by the two synchronizer stages,
-4 ns, and the margin is 3 ns (1 ns after a late synchronizer decision).
+Pacing places word T within reach one or two cycles after the transfer reaches
+the framer: by then the count has moved on so that slots up to word T - 1 may
+issue, and word T opens with the next read that the core sees. Admission never
+happens earlier, because the framer may not issue a slot that starts in word T
+before that read is seen.
+
+The bits must be in the FIFO in time. The slot that completes word T enters
+the FIFO at most about 12 core cycles after arrival (admission, one more slot,
+six stages), while the word is driven no earlier than t + 20 ns. The lane
+checks the synchronized write pointer when it drives a word, so the write must
+precede the drive by the two synchronizer stages and up to one lane cycle of
+phase, 6 ns at most. This leaves about 2 ns of margin.
 
 FIFO target
 ~~~~~~~~~~~

@@ -1,0 +1,117 @@
+{
+  "top": "txgb",
+  "files": [
+    "rtl/txgb_pkg.sv",
+    "rtl/txgb_sync.sv",
+    "rtl/txgb_reset_sync.sv",
+    "rtl/txgb_clock_gate.sv",
+    "rtl/txgb_clock_driver.sv",
+    "rtl/txgb_bank.sv",
+    "rtl/txgb_fifo_ram.sv",
+    "rtl/txgb_ingress.sv",
+    "rtl/txgb_framer.sv",
+    "rtl/txgb_scrambler.sv",
+    "rtl/txgb_rs_encoder.sv",
+    "rtl/txgb_slot_register.sv",
+    "rtl/txgb_gear_lane.sv",
+    "rtl/txgb_gearbox.sv",
+    "rtl/txgb_lane_fifo.sv",
+    "rtl/txgb_lane_out.sv",
+    "rtl/txgb_link.sv",
+    "rtl/txgb_ring.sv",
+    "rtl/txgb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lane01_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "lane2_clk",
+      "period_ns": 1.6,
+      "target_ns": 1.6
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lane01_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "txgb_tb",
+    "files": [
+      "tb/txgb_tb_pkg.sv",
+      "tb/txgb_tb_scoreboard_pkg.sv",
+      "tb/txgb_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=cases",
+      "+test=workload",
+      "+test=two_lane",
+      "+test=credit",
+      "+test=latency",
+      "+test=latency +seed=2",
+      "+test=resets",
+      "+test=modes",
+      "+test=ppm",
+      "+test=stop",
+      "+test=ring"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/txgb_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/txgb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_coded_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
