@@ -1,0 +1,35 @@
+# LAYOUT TOOL
+# laypnr repeats a run exactly at a fixed thread count, so the count is pinned.
+LAYPNR ?= laypnr
+LAYOUT_THREADS := 8
+LAYOUT_VERSION = $(shell $(LAYPNR) --version)
+LAYOUT_RUN = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) \
+  $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit
+
+# Runs one flow script into a log, and shows the end of the log if it fails.
+define layout_step
+$(LAYOUT_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# STAGES
+$(BUILD)/floorplan/txgb_floorplan.odb: $(BUILD)/floorplan/txgb_floorplan.sha256
+	$(call layout_step,flow/floorplan.tcl,$(@D)/floorplan.log)
+	cat $(@D)/txgb_floorplan.rpt
+
+$(BUILD)/pdn/txgb_pdn.odb: $(BUILD)/pdn/txgb_pdn.sha256
+	$(call layout_step,flow/pdn.tcl,$(@D)/pdn.log)
+
+PLACE_RESULTS := $(addprefix $(BUILD)/place/,txgb_placed.odb txgb_placed.def txgb_placed.v txgb_scan_chains.tsv)
+
+$(PLACE_RESULTS) &: $(BUILD)/place/txgb_placed.sha256
+	$(call layout_step,flow/place.tcl,$(@D)/place.log)
+	cat $(@D)/txgb_placed.rpt
+
+# CHECKS
+check-place: $(BUILD)/place/txgb_placed.odb
+	$(call layout_step,flow/check_place.tcl,$(BUILD)/place/check_place.log)
+	tail -1 $(BUILD)/place/check_place.log
+
+check-floorplan: $(BUILD)/place/txgb_placed.odb
+	$(call layout_step,scripts/check_floorplan.tcl,$(BUILD)/place/check_floorplan.log)
+	tail -1 $(BUILD)/place/check_floorplan.log
