@@ -1,0 +1,129 @@
+set flow_start [clock milliseconds]
+set flow_dir [file dirname [file normalize [info script]]]
+
+# DESIGN
+set design_name txgb
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/txgb.v"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/txgb_func.sdc"}]
+
+set stage_databases [dict create \
+  floorplan $build_dir/floorplan/txgb_floorplan.odb \
+  pdn       $build_dir/pdn/txgb_pdn.odb \
+  place     $build_dir/place/txgb_placed.odb]
+
+# LIBRARIES
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set liberty_groups {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
+  OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz}
+
+# Liberty follows the threshold flavours that the netlist uses, RVT always.
+set cell_flavours {R}
+if {[file exists $netlist_file]} {
+  set netlist_channel [open $netlist_file]
+  set netlist_text [read $netlist_channel]
+  close $netlist_channel
+  foreach flavour {L SL} {
+    if {[regexp "_ASAP7_75t_${flavour}\[ \t\n(\]" $netlist_text]} {
+      lappend cell_flavours $flavour
+    }
+  }
+  unset netlist_text
+}
+
+set cell_lefs {}
+set liberty_files {}
+foreach flavour $cell_flavours {
+  set vt [dict get {R RVT L LVT SL SLVT} $flavour]
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  foreach group $liberty_groups {
+    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+  }
+}
+foreach macro $macro_masters {
+  lappend liberty_files $platform_dir/lib/NLDM/$macro.lib
+}
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# FLOORPLAN
+set core_utilization 0.52
+set die_aspect 2.0                ;# width over height
+set core_margin 2.16              ;# die to core, on the row pair and M4 grids
+set site_name asap7sc7p5t
+set macro_halo 2.16
+set tapped_row_width 14.0         ;# shorter row pieces beside a macro get no tap
+set row_end_margin 1.08           ;# end caps of a row piece, rounded up to the row pair
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_side M4             ;# west and east edges
+set pin_layer_top M5              ;# north and south edges
+set signal_layers M2-M7           ;# M1 holds the cell pins and rails; M8 and M9 carry power only
+set clock_layers M4-M7
+
+# POWER GRID
+# Straps at half the platform's pitch keep the placement estimate of the
+# static drop near 3 % of the slow corner's supply.
+set supply_voltage 0.63
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
+set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.16}
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 3.24}
+set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 3.24}
+set macro_grid_halo 0.5            ;# inside the row halo, so rails next to a macro keep their straps
+set macro_m5_strap {width 0.12 spacing 0.072 pitch 2.16 offset 1.0}
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# SCAN
+set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_domains {core_clk 9 lane01_clk 1 lane2_clk 1 ring_clk 1}
+set scan_chain_limit 1000
+set scan_enable_port scan_en
+set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R}   ;# leaves, trunk
+set scan_enable_fanout 24
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_out_inverter INVx2_ASAP7_75t_R
+set scan_chain_file $build_dir/place/txgb_scan_chains.tsv
+
+# PLACEMENT
+set place_density 0.62
+set place_density_margin 0.05
+
+# LOAD
+foreach liberty $liberty_files {
+  read_liberty $liberty
+}
+
+if {$previous_stage eq ""} {
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  read_verilog $netlist_file
+  link_design $design_name
+} else {
+  read_db [dict get $stage_databases $previous_stage]
+}
+
+source $platform_dir/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which stops the grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_dont_use $dont_use_cells
+
+# The floorplan rebuilds every flop as a scan flop, which would orphan the
+# constraints on them, and makes the tracks, so constraints and routing layers
+# are read from the stage after it on.
+if {$previous_stage ne ""} {
+  read_sdc $sdc_file
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
