@@ -16,17 +16,26 @@ TXGB_SDC := $(sort $(wildcard constraints/*.sdc))
 .PHONY: synth equiv equiv-placed sim sim-verilator
 
 # SYNTHESIS
+# The stamp holds a sha256 of every input and of the tool version, and is rewritten only when
+# one changes, so synthesis reruns on new content and never on a newer date alone.
 SYNTH_DIR := build/synth
+SYNTH_STAMP := $(SYNTH_DIR)/txgb.sha256
 
 synth: $(SYNTH_DIR)/txgb.v
 
-$(SYNTH_DIR)/txgb.v: $(TXGB_RTL) $(TXGB_SDC) tools/synth.tcl
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
+$(SYNTH_STAMP): $(TXGB_RTL) $(TXGB_SDC) tools/synth.tcl tools/tools.mk FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(GATESYN) --version | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
+
+$(SYNTH_DIR)/txgb.v: $(SYNTH_STAMP)
+	find $(SYNTH_DIR) -mindepth 1 ! -name txgb.sha256 -exec rm -rf {} +
 	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(TXGB_RTL) > $(SYNTH_DIR)/txgb.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/txgb.log; exit 1; }
 	grep "FLOW-040" $(SYNTH_DIR)/txgb.log
 	cat $(SYNTH_DIR)/txgb_summary.txt
+
+FORCE:
 
 # EQUIVALENCE
 # The placed netlist carries the stitched chains: scan_en is held low and scan_out, which the
@@ -38,14 +47,14 @@ equiv: $(EQ_DIR)/synth.pass
 
 equiv-placed: $(EQ_DIR)/placed.pass
 
-$(EQ_DIR)/synth.pass: $(SYNTH_DIR)/txgb.v $(TXGB_RTL) tools/equiv.sh
+$(EQ_DIR)/synth.pass: $(SYNTH_DIR)/txgb.v tools/equiv.sh
 	rm -f $@
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
 	  EQ_WORK=$(EQ_DIR)/synth EQ_NETLIST=$(SYNTH_DIR)/txgb.v EQ_STAGES=$(SYNTH_DIR)/stages \
 	  tools/equiv.sh $(TXGB_RTL)
 	touch $@
 
-$(EQ_DIR)/placed.pass: $(PLACED_NETLIST) $(SYNTH_DIR)/txgb.v $(TXGB_RTL) tools/equiv.sh
+$(EQ_DIR)/placed.pass: $(PLACED_NETLIST) $(SYNTH_DIR)/txgb.v tools/equiv.sh
 	rm -f $@
 	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
 	  EQ_WORK=$(EQ_DIR)/placed EQ_NETLIST=$(PLACED_NETLIST) EQ_STAGES=$(SYNTH_DIR)/stages EQ_REMOVE=scan_out \
