@@ -4,7 +4,8 @@ SDC ?= constraints/txgb_func.sdc
 OPENROAD ?= openroad
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place picture check check-place check-floorplan ci clean-layout FORCE
+.PHONY: all synth floorplan pdn place picture check check-place check-floorplan ci clean-layout FORCE \
+  model-check function early
 
 all: place
 
@@ -18,7 +19,25 @@ pdn: $(BUILD)/pdn/txgb_pdn.odb
 place: $(BUILD)/place/txgb_placed.odb picture
 picture: $(BUILD)/place/txgb_placed.png
 check: check-place check-floorplan
-ci: check
+
+# CONTINUOUS INTEGRATION
+# The reference model against its cases, the bench on the RTL, the flow through
+# global placement with its checks, equivalence of the placed netlist, and the
+# early sign-off of the placed layout. Each sign-off run has its own folder,
+# because a run empties it.
+SIGNOFF ?= signoff
+FUNCTION_CHECKS ?= lock,design,bench
+
+ci: model-check function place check equiv-placed early
+
+model-check:
+	python3 model/check_model.py
+
+function:
+	$(SIGNOFF) run signoff/txgb.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+early: $(BUILD)/place/txgb_placed.def
+	$(SIGNOFF) run signoff/txgb.toml --early $(BUILD)/place/txgb_placed.def --out $(BUILD)/signoff/early
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place

@@ -20,4 +20,5 @@ foreach layer {M1 M2} {
 lappend options -display_option {"Misc/Scale bar" true}
 
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 800.0}] {*}$options $::env(PICTURE_PNG)
+set pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 800}]
+save_image -resolution [expr {$height / $pixels}] {*}$options $::env(PICTURE_PNG)
