@@ -26,8 +26,8 @@ testbench run or report that covers it.
        four 24-bit pieces in the next frame, so every lane 0 word holds a slot
        start, and the framer admits each transfer at a fixed lane 0 word past
        the read count seen at arrival.
-     - bench runs ``latency3`` and ``latency2`` (distribution over random
-       clock phases)
+     - bench run ``latency`` (three-lane and two-lane distributions over
+       random clock phases, two seeds)
    * - R2
      - With lane 2's clock 100 ppm slow and fixed shares, lanes 0 and 1 drain
        4 bits/us faster than they fill and send unwritten words after about
@@ -47,7 +47,7 @@ testbench run or report that covers it.
        flag low clears its pointer and reports stopped. A link starts only
        when every active lane is out of reset and stopped. ``lane2_rst_n`` is
        held while ``lane2_clk`` is gated.
-     - bench run ``lane2_stop``
+     - bench run ``modes``
    * - R4
      - A 10 ns core reset resets the configuration copy, which only moves on
        the next ring update, so the link never restarts. After a ring reset
@@ -56,7 +56,7 @@ testbench run or report that covers it.
      - serious
      - The core asks for a fresh copy when ``core_rst_n`` releases. Capture
        shows both the update register and the applied configuration.
-     - bench runs ``reset_core`` and ``reset_ring``
+     - bench run ``resets``
    * - R5
      - The 256 initial credit pulses collide with credits for entries read in
        the meantime, so credits are lost or, with a sender that keeps its
@@ -97,7 +97,7 @@ testbench run or report that covers it.
      - serious
      - A restart reuses the applied mode and seed. New values load only at a
        fresh start, after ``link_enable`` was cleared or after ``core_rst_n``.
-     - bench run ``lane2_stop`` (mode written while running, then a lane
+     - bench run ``modes`` (mode written while running, then a lane
        reset)
    * - C3
      - Clearing ``link_enable`` had no defined stop. Dropping the run flags at
