@@ -26,7 +26,7 @@ check: check-place check-floorplan
 # early sign-off of the placed layout. Each sign-off run has its own folder,
 # because a run empties it.
 SIGNOFF ?= signoff
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: model-check function place check equiv-placed early
 
