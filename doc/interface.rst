@@ -182,7 +182,8 @@ Ports
      - scan chain outputs, driven low until the chains are stitched
 
 Every input is sampled and every output launched on the rising edge of its
-clock.
+clock. For timing, every input is taken as driven by a ``BUFx4_ASAP7_75t_R``
+cell and every output as loaded with 4 fF, in both modes.
 
 Transport link
 --------------

@@ -7,20 +7,37 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/txgb.v"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/txgb_func.sdc"}]
+set shift_sdc_file [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/txgb_shift.sdc"}]
 
 set stage_databases [dict create \
   floorplan $build_dir/floorplan/txgb_floorplan.odb \
   pdn       $build_dir/pdn/txgb_pdn.odb \
-  place     $build_dir/place/txgb_placed.odb]
+  place     $build_dir/place/txgb_placed.odb \
+  cts       $build_dir/cts/txgb_cts.odb \
+  route     $build_dir/route/txgb_final.odb \
+  eco       $build_dir/eco/txgb_eco.odb]
+
+# CORNERS
+# Stages up to placement time the slow corner alone. Later stages set
+# timing_corners before this file, from {ss ff tt}.
+if {![info exists timing_corners]} {
+  set timing_corners {}
+}
+set corner_names {ss SS ff FF tt TT}
 
 # LIBRARIES
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
-set liberty_groups {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-  OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz}
+set liberty_groups {AO_%1$s_%2$s_nldm_211120.lib.gz INVBUF_%1$s_%2$s_nldm_220122.lib.gz
+  OA_%1$s_%2$s_nldm_211120.lib.gz SEQ_%1$s_%2$s_nldm_220123.lib SIMPLE_%1$s_%2$s_nldm_211120.lib.gz}
 
 # Liberty follows the threshold flavours that the netlist uses, RVT always.
+# The clock tree stage adds SLVT cells to the lane outputs, so the stages
+# from there on name it in layout_flavours.
 set cell_flavours {R}
+if {![info exists layout_flavours]} {
+  set layout_flavours {}
+}
 if {[file exists $netlist_file]} {
   set netlist_channel [open $netlist_file]
   set netlist_text [read $netlist_channel]
@@ -33,20 +50,36 @@ if {[file exists $netlist_file]} {
   unset netlist_text
 }
 
-set cell_lefs {}
-set liberty_files {}
-foreach flavour $cell_flavours {
-  set vt [dict get {R RVT L LVT SL SLVT} $flavour]
-  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  foreach group $liberty_groups {
-    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+foreach flavour $layout_flavours {
+  if {$flavour ni $cell_flavours} {
+    lappend cell_flavours $flavour
   }
 }
-foreach macro $macro_masters {
-  lappend liberty_files $platform_dir/lib/NLDM/$macro.lib
+
+# The register files have a typical view only, which every corner takes.
+set cell_lefs {}
+set liberty_files [dict create]
+foreach corner [expr {[llength $timing_corners] ? $timing_corners : "ss"}] {
+  dict set liberty_files $corner {}
+  foreach flavour $cell_flavours {
+    set vt [dict get {R RVT L LVT SL SLVT} $flavour]
+    foreach group $liberty_groups {
+      dict lappend liberty_files $corner \
+        $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt [dict get $corner_names $corner]]
+    }
+  }
+  foreach macro $macro_masters {
+    dict lappend liberty_files $corner $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+foreach flavour $cell_flavours {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+if {"SL" in $layout_flavours} {
+  lappend dont_use_cells *_ASAP7_75t_SL
+}
 
 # FLOORPLAN
 set core_utilization 0.52
@@ -93,9 +126,42 @@ set scan_chain_file $build_dir/place/txgb_scan_chains.tsv
 set place_density 0.62
 set place_density_margin 0.05
 
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_max_skew 40
+set hold_margin 10
+set setup_margin 0
+set lane_ports {lane0 80 lane1 80 lane2 64}
+set lane_flop SDFHx4_ASAP7_75t_SL
+set lane_inverter INVx3_ASAP7_75t_SL
+set lane_scan_buffer BUFx2_ASAP7_75t_R
+set lane_leaf_driver BUFx24_ASAP7_75t_L
+set lane_delay_cells {BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx5_ASAP7_75t_SL}
+set lane_delay_choices {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f} {
+  foreach flavour {L SL} {
+    lappend lane_delay_choices ${size}_ASAP7_75t_$flavour
+  }
+}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set end_cap_width 0.108
+
+# ROUTING
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set route_threads 8
+
 # LOAD
-foreach liberty $liberty_files {
-  read_liberty $liberty
+if {[llength $timing_corners]} {
+  define_corners {*}$timing_corners
+  foreach corner $timing_corners {
+    foreach liberty [dict get $liberty_files $corner] {
+      read_liberty -corner $corner $liberty
+    }
+  }
+} else {
+  foreach liberty [dict get $liberty_files ss] {
+    read_liberty $liberty
+  }
 }
 
 if {$previous_stage eq ""} {
@@ -110,6 +176,11 @@ if {$previous_stage eq ""} {
   link_design $design_name
 } else {
   read_db [dict get $stage_databases $previous_stage]
+  foreach lef $cell_lefs {
+    if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+      read_lef -library $lef
+    }
+  }
 }
 
 source $platform_dir/setRC.tcl
