@@ -15,7 +15,7 @@ clocks.
    * - item
      - figure
    * - die
-     - 167.4 x 83.7 um (2:1)
+     - 169.56 x 84.78 um (2:1)
    * - utilization, synthesized cells and macros over the core
      - 52.2%
    * - utilization after scan swap, taps and repair
