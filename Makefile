@@ -73,3 +73,5 @@ $(BUILD)/place/txgb_placed.png: $(BUILD)/place/txgb_placed_png.sha256
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -30 $(@D)/picture.log; exit 1; }
 	test -s $@
+
+include scripts/reports.mk

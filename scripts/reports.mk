@@ -1,0 +1,112 @@
+include tools/checks.mk
+
+BUILD ?= build
+OPENROAD ?= openroad
+REPORT_DIR := $(BUILD)/reports
+STA_SECONDS ?= 900
+
+# INPUTS
+# The final netlist replaces the placed and synthesized ones as soon as it exists.
+FINAL_NETLIST ?= $(BUILD)/route/txgb_final.v
+FINAL_DEF ?= $(BUILD)/route/txgb_final.def
+FINAL_SPEF_SS ?= $(BUILD)/route/txgb_final_ss.spef
+FINAL_SPEF_FF ?= $(BUILD)/route/txgb_final_ff.spef
+SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(BUILD)/place/txgb_placed.v)
+SCAN_CHAINS ?= $(BUILD)/place/txgb_scan_chains.tsv
+SLVT_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(BUILD)/synth/txgb.v)
+LATENCY_PIN_ESTIMATE_NS := 0.5
+
+# Design files to replace by copies in the four-state run, as FILE=COPY.
+XPROP_SUBSTITUTE ?=
+
+REPORT_CHECKS := check-scan check-xprop check-slvt check-clocks check-lane-skew check-latency
+.PHONY: reports $(REPORT_CHECKS)
+
+# Runs every check, whatever fails, and lists the verdicts.
+reports:
+	@mkdir -p $(REPORT_DIR)
+	@failed=0; \
+	for check in $(REPORT_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); done; \
+	for report in scan xprop slvt clocks lane_skew latency; do \
+	  file=$(REPORT_DIR)/$$report.txt; \
+	  if [ ! -s $$file ]; then line="FAIL no report"; \
+	  elif tail -1 $$file | grep -q '^PASS'; then line=$$(tail -1 $$file); \
+	  else line=$$(grep -m1 '^FAIL .' $$file || echo FAIL); fi; \
+	  printf '%-10s %s\n' $$report "$$line"; \
+	done > $(REPORT_DIR)/summary.txt; \
+	cat $(REPORT_DIR)/summary.txt; \
+	test $$failed -eq 0
+
+# Passes when the report's last line is a pass.
+define verdict
+@tail -1 $(1) | grep -q '^PASS'
+endef
+
+# SCAN SHIFT
+check-scan:
+	@rm -f $(REPORT_DIR)/scan.txt $(REPORT_DIR)/scan/scan.log*
+	python3 scripts/scan_check.py prepare --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
+	  --work $(REPORT_DIR)/scan --report $(REPORT_DIR)/scan.txt
+	$(call four_state_run,txgb_scan_tb,$(REPORT_DIR)/scan/scan.f,$(REPORT_DIR)/scan/scan.log)
+	python3 scripts/scan_check.py judge --log $(REPORT_DIR)/scan/scan.log --netlist $(SCAN_NETLIST) \
+	  --report $(REPORT_DIR)/scan.txt
+
+# FOUR-STATE RESET
+check-xprop:
+	@rm -f $(REPORT_DIR)/xprop.txt $(REPORT_DIR)/xprop/xprop.log*
+	python3 scripts/xprop_check.py prepare --work $(REPORT_DIR)/xprop --report $(REPORT_DIR)/xprop.txt \
+	  $(if $(XPROP_SUBSTITUTE),--substitute $(XPROP_SUBSTITUTE))
+	$(call four_state_run,txgb_xprop_tb,$(REPORT_DIR)/xprop/xprop.f,$(REPORT_DIR)/xprop/xprop.log)
+	python3 scripts/xprop_check.py judge --log $(REPORT_DIR)/xprop/xprop.log --report $(REPORT_DIR)/xprop.txt
+
+# SLVT SHARE
+check-slvt:
+	python3 scripts/slvt_share.py $(SLVT_NETLIST) $(REPORT_DIR)/slvt.txt
+
+# CORNER SESSIONS
+# One openroad session per check and corner writes a report whose last line is the verdict. A
+# report is redone when the layout, parasitics, constraints or scripts change, and a session
+# that ends without one fails. Absent inputs are left out of the prerequisites, so that the
+# session itself reports them as missing.
+STA_INPUTS = scripts/sta_corner.tcl constraints/txgb_func.sdc constraints/txgb_common.sdc \
+  $(wildcard $(FINAL_DEF))
+
+define corner_report
+$(REPORT_DIR)/$(1)_$(2).txt: scripts/$(1).tcl $(STA_INPUTS) $(wildcard $(FINAL_SPEF_$(2)))
+	@mkdir -p $(REPORT_DIR)
+	@rm -f $$@
+	CHECK_CORNER=$(2) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF_$(2)) CHECK_REPORT=$$@ \
+	  timeout $(STA_SECONDS) $(OPENROAD) -no_splash -exit scripts/$(1).tcl > $(REPORT_DIR)/$(1)_$(2).log 2>&1 || true
+	@test -s $$@ || { tail -20 $(REPORT_DIR)/$(1)_$(2).log; echo "FAIL $(1) at $(2) wrote no report"; exit 1; }
+endef
+$(foreach corner,SS FF,$(foreach script,clock_report lane_skew,$(eval $(call corner_report,$(script),$(corner)))))
+
+# Joins the two corners' reports under one verdict.
+define join_corners
+@cat $(1) > $(2)
+@if [ "$$(for report in $(1); do tail -1 $$report; done | sort -u)" = PASS ]; then echo PASS >> $(2); \
+  else echo FAIL >> $(2); fi
+@cat $(2)
+$(call verdict,$(2))
+endef
+
+# CLOCK TREES
+check-clocks: $(REPORT_DIR)/clock_report_SS.txt $(REPORT_DIR)/clock_report_FF.txt
+	$(call join_corners,$^,$(REPORT_DIR)/clocks.txt)
+
+# LANE OUTPUTS
+check-lane-skew: $(REPORT_DIR)/lane_skew_SS.txt $(REPORT_DIR)/lane_skew_FF.txt
+	$(call join_corners,$^,$(REPORT_DIR)/lane_skew.txt)
+
+# LATENCY
+# Before the layout is routed, the pin path is the plan's estimate, and the report says so.
+LATENCY_PIN_SOURCE = $(if $(wildcard $(FINAL_DEF)),--pin-report $(REPORT_DIR)/lane_skew_SS.txt,--pin-estimate $(LATENCY_PIN_ESTIMATE_NS))
+
+check-latency: $(if $(wildcard $(FINAL_DEF)),$(REPORT_DIR)/lane_skew_SS.txt)
+	@rm -f $(REPORT_DIR)/latency.txt
+	python3 scripts/latency_check.py prepare --work $(REPORT_DIR)/latency --report $(REPORT_DIR)/latency.txt
+	for arguments in $(REPORT_DIR)/latency/run_*.f; do \
+	  $(call four_state_run,txgb_tb,$$arguments,$${arguments%.f}.log); \
+	done
+	python3 scripts/latency_check.py judge --work $(REPORT_DIR)/latency --report $(REPORT_DIR)/latency.txt \
+	  $(LATENCY_PIN_SOURCE)
