@@ -38,5 +38,7 @@ set_output_delay -clock fwd2 -min 50 [get_ports lane2_data*]
 
 # Data and forwarded clock leave on the same lane clock edge, and the port window is held
 # against that edge, so setup is checked at zero cycles and hold one cycle earlier.
+# The bench asserts in every run that each lane's data changes only on its forwarded clock's
+# rising edge and that the forwarded clock follows its lane clock edge for edge.
 set_multicycle_path 0 -setup -to [get_ports {lane0_data* lane1_data* lane2_data*}]
 set_multicycle_path -1 -hold -to [get_ports {lane0_data* lane1_data* lane2_data*}]
