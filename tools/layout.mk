@@ -3,7 +3,7 @@
 LAYPNR ?= laypnr
 LAYOUT_THREADS := 8
 LAYOUT_VERSION = $(shell $(LAYPNR) --version)
-LAYOUT_RUN = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) \
+LAYOUT_RUN = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
   $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # Runs one flow script into a log, and shows the end of the log if it fails.
@@ -33,3 +33,21 @@ check-place: $(BUILD)/place/txgb_placed.odb
 check-floorplan: $(BUILD)/place/txgb_placed.odb
 	$(call layout_step,scripts/check_floorplan.tcl,$(BUILD)/place/check_floorplan.log)
 	tail -1 $(BUILD)/place/check_floorplan.log
+
+CTS_RESULTS := $(addprefix $(BUILD)/cts/,txgb_cts.odb txgb_cts.def txgb_cts.v)
+
+$(CTS_RESULTS) &: $(BUILD)/cts/txgb_cts.sha256
+	$(call layout_step,flow/cts.tcl,$(@D)/cts.log)
+	grep -E "^(clock_tree|forwarded|runtime)" $(@D)/txgb_cts.rpt
+
+ROUTE_RESULTS := $(addprefix $(BUILD)/route/,txgb_final.odb txgb_final.def txgb_final.v txgb_final_ss.spef txgb_final_ff.spef)
+
+$(ROUTE_RESULTS) &: $(BUILD)/route/txgb_final.sha256
+	$(call layout_step,flow/route.tcl,$(@D)/route.log)
+	grep -E "^(router_violations|runtime)" $(@D)/txgb_final.rpt
+
+ECO_RESULTS := $(addprefix $(BUILD)/eco/,txgb_eco.odb txgb_eco.def txgb_eco.v txgb_eco_ss.spef txgb_eco_ff.spef)
+
+$(ECO_RESULTS) &: $(BUILD)/eco/txgb_eco.sha256
+	$(call layout_step,flow/eco.tcl,$(@D)/eco.log)
+	grep -E "^(round|router_violations|runtime)" $(@D)/txgb_eco.rpt
