@@ -1,11 +1,12 @@
 BUILD ?= build
 NETLIST ?= $(BUILD)/synth/txgb.v
 SDC ?= constraints/txgb_func.sdc
+SHIFT_SDC ?= constraints/txgb_shift.sdc
 OPENROAD ?= openroad
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place picture check check-place check-floorplan ci clean-layout FORCE \
-  model-check function early
+  model-check function early cts route eco gds final signoff
 
 all: place
 
@@ -19,6 +20,11 @@ pdn: $(BUILD)/pdn/txgb_pdn.odb
 place: $(BUILD)/place/txgb_placed.odb picture
 picture: $(BUILD)/place/txgb_placed.png
 check: check-place check-floorplan
+cts: $(BUILD)/cts/txgb_cts.odb
+route: $(BUILD)/route/txgb_final.odb $(BUILD)/route/txgb_final.png
+eco: $(BUILD)/eco/txgb_eco.odb
+gds: $(BUILD)/gds/txgb.gds
+final: cts route eco gds
 
 # CONTINUOUS INTEGRATION
 # The reference model against its cases, the bench on the RTL, the flow through
@@ -39,8 +45,17 @@ function:
 early: $(BUILD)/place/txgb_placed.def
 	$(SIGNOFF) run signoff/txgb.toml --early $(BUILD)/place/txgb_placed.def --out $(BUILD)/signoff/early
 
+# SIGN-OFF
+# Every result from the RTL to the GDS, the sign-off command, and the project's
+# own checks of what it does not measure. Both run whatever the other gives.
+signoff: final
+	status=0; \
+	$(SIGNOFF) run signoff/txgb.toml || status=1; \
+	$(MAKE) --no-print-directory reports || status=1; \
+	exit $$status
+
 clean-layout:
-	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place
+	rm -rf $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/gds
 
 # CONTENT STAMPS
 # Each result has a sha256 of its inputs and of the tool version beside it. The
@@ -67,11 +82,43 @@ $(BUILD)/place/txgb_placed.sha256: $(FLOW_INPUTS) flow/place.tcl flow/scan.tcl $
 $(BUILD)/place/txgb_placed_png.sha256: scripts/layout_picture.tcl $(BUILD)/place/txgb_placed.def FORCE
 	$(call content_stamp,$(shell $(OPENROAD) -version))
 
-# PICTURE
+$(BUILD)/cts/txgb_cts.sha256: $(FLOW_INPUTS) flow/cts.tcl $(BUILD)/place/txgb_placed.odb FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(BUILD)/route/txgb_final.sha256: $(FLOW_INPUTS) flow/route.tcl $(BUILD)/cts/txgb_cts.odb FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(BUILD)/route/txgb_final_png.sha256: scripts/layout_picture.tcl $(BUILD)/route/txgb_final.def FORCE
+	$(call content_stamp,$(shell $(OPENROAD) -version))
+
+$(BUILD)/eco/txgb_eco.sha256: $(FLOW_INPUTS) flow/eco.tcl $(BUILD)/route/txgb_final.odb FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(BUILD)/gds/txgb.sha256: scripts/merge_gds.py $(BUILD)/eco/txgb_eco.def FORCE
+	$(call content_stamp,$(shell $(KLAYOUT_PYTHON) -c "import klayout.db; print(klayout.db.__version__)"))
+
+# PICTURES
 $(BUILD)/place/txgb_placed.png: $(BUILD)/place/txgb_placed_png.sha256
 	PICTURE_DEF=$(BUILD)/place/txgb_placed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -30 $(@D)/picture.log; exit 1; }
 	test -s $@
+
+$(BUILD)/route/txgb_final.png: $(BUILD)/route/txgb_final_png.sha256
+	PICTURE_DEF=$(BUILD)/route/txgb_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -30 $(@D)/picture.log; exit 1; }
+	test -s $@
+
+# GDS
+# The final layout with the standard cells' GDS, the register files left as
+# black boxes.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(BUILD)/gds/txgb.gds: $(BUILD)/gds/txgb.sha256
+	mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(BUILD)/eco/txgb_eco.def --top txgb --out $@ \
+	  > $(@D)/merge.log 2>&1 || { tail -30 $(@D)/merge.log; exit 1; }
+	tail -1 $(@D)/merge.log
 
 include scripts/reports.mk

@@ -135,20 +135,38 @@ set lane_ports {lane0 80 lane1 80 lane2 64}
 set lane_flop SDFHx4_ASAP7_75t_SL
 set lane_inverter INVx3_ASAP7_75t_SL
 set lane_scan_buffer BUFx2_ASAP7_75t_R
-set lane_leaf_driver BUFx24_ASAP7_75t_L
-set lane_delay_cells {BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx5_ASAP7_75t_SL}
-set lane_delay_choices {}
-foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f} {
+set lane_clock_driver BUFx16f_ASAP7_75t_L
+set lane_group_driver BUFx6f_ASAP7_75t_SL
+set lane_group_size 10
+set lane_leaf_width *3
+set lane_leaf_spacing *2
+set lane_delay_cells {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set lane_delay_choices {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+foreach size {BUFx4 BUFx5 BUFx6f BUFx8 BUFx12f} {
   foreach flavour {L SL} {
     lappend lane_delay_choices ${size}_ASAP7_75t_$flavour
   }
 }
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
+# Sign-off's own extraction and timer read the forwarded clock about 1.4 ps
+# later against its data than the flow does, at every corner, so the lanes are
+# balanced with setup credited and hold charged by that much.
+set lane_timing_bias 1.4
+set lane_flavours {R L SL}
+set lane_detours {lane0 -35.0 lane1 35.0 lane2 0.0}   ;# um, south is negative
+set detour_column_offset 8.0
+set unbuffered_ports {core_clk lane01_clk lane2_clk ring_clk test_mode scan_en}
+set input_port_buffer BUFx2_ASAP7_75t_R
+set output_port_buffer BUFx4_ASAP7_75t_R
 set end_cap_width 0.108
 
 # ROUTING
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-set route_threads 8
+set layer_adjustment 0.25
+set route_iterations 64
+set eco_rounds 3
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 
 # LOAD
 if {[llength $timing_corners]} {

@@ -7,10 +7,10 @@ STA_SECONDS ?= 900
 
 # INPUTS
 # The final netlist replaces the placed and synthesized ones as soon as it exists.
-FINAL_NETLIST ?= $(BUILD)/route/txgb_final.v
-FINAL_DEF ?= $(BUILD)/route/txgb_final.def
-FINAL_SPEF_SS ?= $(BUILD)/route/txgb_final_ss.spef
-FINAL_SPEF_FF ?= $(BUILD)/route/txgb_final_ff.spef
+FINAL_NETLIST ?= $(BUILD)/eco/txgb_eco.v
+FINAL_DEF ?= $(BUILD)/eco/txgb_eco.def
+FINAL_SPEF_SS ?= $(BUILD)/eco/txgb_eco_ss.spef
+FINAL_SPEF_FF ?= $(BUILD)/eco/txgb_eco_ff.spef
 SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(BUILD)/place/txgb_placed.v)
 SCAN_CHAINS ?= $(BUILD)/place/txgb_scan_chains.tsv
 SLVT_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(BUILD)/synth/txgb.v)

@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/txgb.v"
-def = "build/route/txgb_final.def"
+def = "build/eco/txgb_eco.def"
 gds = "build/gds/txgb.gds"
 
 [[mode]]
