@@ -170,6 +170,24 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 file delete $eco_dir/txgb_eco_round.spef
 check_placement
 
+# PORT NET NAMES
+# The clock-tree stage moves each buffered port onto a new net and leaves the
+# port's own name on the net beyond the buffer. A netlist written from the DEF
+# then joins the port to that far net, so each port's net takes the port's
+# name back before the results are written.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL" || [$port_net getName] eq $name} {
+    continue
+  }
+  set far_net [$block findNet $name]
+  if {$far_net ne "NULL"} {
+    $far_net rename "[string map {[ _ ] {}} $name]_core"
+  }
+  $port_net rename $name
+}
+
 # RESULTS
 write_db [dict get $stage_databases eco]
 write_def $eco_dir/txgb_eco.def
