@@ -556,7 +556,9 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle with the long axis west to east, sized at the
-first synthesis for 52% utilization and fixed at RTL freeze. The nine macros
+first synthesis for 52% utilization and fixed at RTL freeze. The measured cell
+area at ``STAGING_BLOCKS`` = 4 gives a die of 169.56 x 84.78 um, with the core
+inset 2.16 um on every side, which is the outline proposed for freeze. The nine macros
 take 2,294 um2. The units sit in data-flow order from west to east.
 
 ::

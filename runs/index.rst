@@ -36,3 +36,21 @@ forwarded-clock windows are not meaningful (see the records).
      - not routed
      - not routed
      - 13,295 core, 7,795 cells and macros
+   * - r03
+     - ``78ccf07``
+     - ECO and GDS, full sign-off (FAIL on port net names)
+     - +61.6 (sign-off, func SS)
+     - 0
+     - +9.5 (FF)
+     - 0 over real tracks
+     - 0
+     - 13,295 core, 5,707 cells
+   * - r04
+     - ``19b42e7``
+     - full sign-off, OPEN on mutants only
+     - +61.6 (sign-off, func SS); lane windows +0.58
+     - 0
+     - +9.5 (FF); lane windows +0.94
+     - 0 over real tracks
+     - 0
+     - 13,295 core, 5,707 cells

@@ -1,0 +1,63 @@
+r04: full sign-off, open on mutants only
+========================================
+
+The whole sign-off ran on the layout of commit ``19b42e7`` with the port net
+names restored (r03), and recorded its figures in ``runs/signoff.csv``
+(``signoff run signoff/txgb.toml --record``)::
+
+   PASS  structure    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       28 of 28 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  mutants      1 of 2 items passed
+         fail all: 80 % (at least 85), 24 of 30 caught
+   SIGNOFF OPEN txgb (not signed off): 27 passed; open: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - TT
+     - FF
+   * - setup, func (worst, other than lane windows)
+     - +61.6 ps, scrambler to RS encoder
+     - +350 ps
+     - +401 ps
+   * - hold, func
+     - +35.2 ps
+     - +21.2 ps
+     - +9.5 ps
+   * - lane window setup / hold, func
+     - +0.58 / +0.94 ps
+     - +0.95 / +8.5 ps
+     - +0.66 / +12.2 ps
+   * - setup / hold, shift
+     - +385 / +35.2 ps
+     - +531 / +21.2 ps
+     - +609 / +9.5 ps
+
+Other figures of the run: 36,982 placed cells, 60.9% utilization after
+repair, 245,192 um of signal wire, clock skew 22.4 ps and latency 243 ps
+(sign-off's clocks figures), clock slew 27.8 ps at TT, power 87.7 mW on the
+workload at TT (70.3 mW of it in the macros, counting 3 mW each as locked),
+static drop 0.97% (6.8 mV). The drop is fed over the block's M9 supply pins,
+as a block is fed from the level above, so the top level's own share comes
+on top of it.
+
+The project's own checks on the same layout (``make reports``): scan shift
+through all 12 chains of the final netlist, the four-state reset run, the
+SLVT share (0.6%), clock skew and insertion per domain at SS and FF (worst
+51.0 ps and 302.4 ps, ``core_clk`` at SS), every lane data bit within
+-24.6 to -9.6 ps of its forwarded clock at SS and FF, lanes 0 and 1 within
+56 ps of each other, and a worst latency of 22.18 ns at the lane 0 pin with a
+spread of 1.985 ns, all pass.
+
+What stays open: the mutants bar (24 of 30 over all modules against 26), in
+``signoff/pending`` with its cause. The macro timing rests on typical-only
+register-file views with a 10% derate, so every path through a macro is an
+estimate. The lane windows pass by under 1 ps (r03).
