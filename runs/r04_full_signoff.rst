@@ -61,3 +61,21 @@ What stays open: the mutants bar (24 of 30 over all modules against 26), in
 ``signoff/pending`` with its cause. The macro timing rests on typical-only
 register-file views with a 10% derate, so every path through a macro is an
 estimate. The lane windows pass by under 1 ps (r03).
+
+``make signoff`` was then run from a clean checkout of commit ``b3050e4``
+with an empty build folder. It rebuilt synthesis, placement, the clock trees,
+routing, the ECO stage and the GDS in about 7 minutes, gave a final DEF equal
+byte for byte to the one above, and ended with the same verdict, the record
+check now passing against ``runs/signoff.csv``::
+
+   PASS  record       21 of 21 items passed
+   SIGNOFF OPEN txgb (not signed off): 27 passed; open: mutants
+   scan       PASS scan shift: 12 chains, 7421 flops
+   xprop      PASS four-state reset: 4 output groups
+   slvt       PASS SLVT 0.6% of 36982 cells
+   clocks     PASS
+   lane_skew  PASS
+   latency    PASS
+
+The lock check was not applicable in that copy, which had no locked limits
+beside it; the run in the project's own folder compared them and passed.
