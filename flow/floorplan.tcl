@@ -22,14 +22,8 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is exactly twice as wide as it is high, and the core keeps an
-# even number of rows so that every row pair starts on the same rail.
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set die_height [expr {(6.0 * $core_margin + sqrt(4.0 * $core_margin ** 2 + 8.0 * $core_target)) / 4.0}]
-set core_height [snap_near [expr {$die_height - 2.0 * $core_margin}] 0.54]
-set die_height [expr {$core_height + 2.0 * $core_margin}]
-set die_width [expr {$die_aspect * $die_height}]
 set core_width [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
 
 set core_x0 $core_margin
 set core_y0 $core_margin

@@ -82,8 +82,10 @@ if {"SL" in $layout_flavours} {
 }
 
 # FLOORPLAN
-set core_utilization 0.52
-set die_aspect 2.0                ;# width over height
+# The outline was frozen with the RTL, at 52 % utilization of the first
+# synthesis, and is no longer derived from the netlist.
+set die_width 169.56
+set die_height 84.78
 set core_margin 2.16              ;# die to core, on the row pair and M4 grids
 set site_name asap7sc7p5t
 set macro_halo 2.16

@@ -15,12 +15,6 @@ proc layer_level {name} {
 }
 
 # FLOW SETTINGS
-if {abs($core_utilization - 0.52) > 1e-6} {
-  fail "core utilization is set to $core_utilization, not 0.52"
-}
-if {abs($die_aspect - 2.0) > 1e-6} {
-  fail "die aspect is set to $die_aspect, not 2"
-}
 foreach {kind range} [list signal $signal_layers clock $clock_layers] {
   lassign [split $range -] low high
   if {[layer_level $low] < [layer_level M1] || [layer_level $high] > [layer_level M7]} {
@@ -35,8 +29,26 @@ if {$scan_domains ne {core_clk 9 lane01_clk 1 lane2_clk 1 ring_clk 1} || $scan_c
 }
 
 # OUTLINE AND UTILIZATION
+# Frozen at RTL freeze: die and core in um, and the die area goal.
+set frozen_die {0 0 169.56 84.78}
+set frozen_core {2.16 2.16 167.40 82.62}
+set die_area_goal {14374 14377}
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
+foreach {name box frozen} [list die $die $frozen_die core $core $frozen_core] {
+  set drawn [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  foreach value $drawn target $frozen {
+    if {abs($value - $target) > 0.0005} {
+      fail "$name is ([join $drawn {, }]) um, not the frozen ([join $frozen {, }])"
+      break
+    }
+  }
+}
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+if {$die_area < [lindex $die_area_goal 0] || $die_area > [lindex $die_area_goal 1]} {
+  fail [format "die area is %.1f um2, outside %s to %s" $die_area {*}$die_area_goal]
+}
 set die_ratio [expr {double([$die dx]) / [$die dy]}]
 if {abs($die_ratio - 2.0) > 0.005} {
   fail [format "die is %.3f times as wide as high, not 2" $die_ratio]
