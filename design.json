@@ -74,6 +74,9 @@
       "tb/txgb_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "TXGB_SYNC_LATE"
+    ],
     "data": [
       "tests/cases"
     ],
