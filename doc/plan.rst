@@ -320,30 +320,73 @@ words on the same scale: at each link start its issue word is set to
 ``rd0_count``.
 
 * On arrival the transfer is stored with the target word
-  T = ``rd0_count`` + ``ADMIT_WORDS`` (modulo 1,024), where ``ADMIT_WORDS`` is
-  11.
+  T = ``rd0_count`` + ``rd0_early`` + ``ADMIT_WORDS`` (modulo 1,024), where
+  ``ADMIT_WORDS`` is 12 and ``rd0_early`` is defined below.
 * The head transfer goes into a slot whose lane 0 start word S meets
   (T - S) mod 1,024 = 0 or (T - S) mod 1,024 >= 16. Otherwise the slot is an
   idle block. A target from before a long stop can wrap into the 15 words
   ahead and then waits at most 15 words, which only happens with a backlog.
 * The framer issues a slot only if its lane 0 start word S meets
-  (S - ``rd0_count``) mod 1,024 < ``LEAD_WORDS``, where ``LEAD_WORDS`` is 9.
+  (S - ``rd0_count``) mod 1,024 < ``LEAD_WORDS``, where ``LEAD_WORDS`` is 10.
   This pacing keeps a fixed count of bits in flight ahead of the reader, with
   no report back from the staging registers.
+
+Read phase
+~~~~~~~~~~
+
+A synchronizer decides at a point that moves with the phase of the two clocks,
+and when its input changes close to the sampling edge it can resolve one
+destination cycle late. The core would then see a lane 0 read one core cycle
+late at random, and a target taken straight from ``rd0_count`` would move by a
+whole word for a transfer that arrives in that cycle. Late decisions alone give
+a spread of up to 2.9 ns in the bench's latency runs.
+
+We therefore track the phase of the reads. Lane 0 reads once every lane cycle,
+which is two core cycles, and no read is ever seen early, so the phase of the
+earliest sighting is the true one. The link keeps that phase and raises
+``rd0_early`` for one cycle when a read is due in it but has not been seen.
+A sighting one cycle after the due cycle counts as late and leaves the phase
+alone. A sighting outside the phase with no read due moves the phase at once,
+and so do 32 late sightings in a row, which is how a slow drift between
+``core_clk`` and ``lane01_clk`` shows. The sum ``rd0_count`` + ``rd0_early``
+then steps on the true phase whatever the synchronizer decides. Pacing keeps
+``rd0_count`` itself, which can only open a word one cycle later.
+
+Latency and its spread
+~~~~~~~~~~~~~~~~~~~~~~
 
 Let t be the arrival edge. The target stored at t counts the reads that
 happened before about t - 4 ns (lane read pointer register, two synchronizer
 stages, the count register and the target register). The last counted read
-therefore lies in [t - 6, t - 4) ns, and word T is read 2 x (11 + 1) = 24 ns
-after it, at t + 18 to t + 20 ns. The word is launched from the output
+therefore lies in [t - 6, t - 4) ns, and word T is read 2 x (12 + 1) = 26 ns
+after it, at t + 20 to t + 22 ns. The word is launched from the output
 register one lane cycle after its read, and reaches the pin about 0.5 ns later
 at SS (clock insertion, clock-to-output and wire). The latency is then
 
-    L in [2 ADMIT_WORDS - 1.5, 2 ADMIT_WORDS + 0.5) ns = [20.5, 22.5) ns,
+    L in [2 ADMIT_WORDS - 1.5, 2 ADMIT_WORDS + 0.5) ns = [22.5, 24.5) ns,
 
-which meets 25.0 ns with 2.5 ns to spare, and spreads by less than 2.0 ns. The
-bench's latency runs measure the launch time over random clock phases; adding
-the extracted pin delay gives the figure at the pin.
+which meets 25.0 ns with 0.5 ns to spare. The bench's latency runs measure the
+launch time over random clock phases; adding the extracted pin delay gives the
+figure at the pin.
+
+The spread is made of two quantizations and no more:
+
+* Arrivals come on the ``core_clk`` grid, and the two core edges that fall in
+  one lane cycle see the same count, so they share a target word. Their
+  latencies differ by one core cycle, 1.0 ns.
+* The read that the core counts lies anywhere in the last core cycle before it
+  is seen, depending on the phase of ``lane01_clk`` against ``core_clk``. This
+  moves the launch against the arrival grid by less than one core cycle.
+
+Together they give less than two core cycles, which is one lane cycle, 2.0 ns.
+A late synchronizer decision adds nothing, because ``rd0_early`` restores the
+read at its due cycle. A read that lies exactly on a core edge may be counted
+in either of two cycles, which moves its target by one word but its arrival
+window by the same cycle, so the latency stays in the same 2 ns range. The
+path from the lane register to the pin is one fixed delay per layout and
+corner and does not widen the spread, apart from the bit-to-bit offset of the
+lane 0 pins, a few picoseconds. The measured spread is given with each run
+record.
 
 Pacing places word T within reach one or two cycles after the transfer reaches
 the framer: by then the count has moved on so that slots up to word T - 1 may
@@ -352,23 +395,26 @@ happens earlier, because the framer may not issue a slot that starts in word T
 before that read is seen.
 
 The bits must be in the FIFO in time. The slot that completes word T enters
-the FIFO at most about 12 core cycles after arrival (admission, one more slot,
-six stages), while the word is driven no earlier than t + 20 ns. The lane
-checks the synchronized write pointer when it drives a word, so the write must
-precede the drive by the two synchronizer stages and up to one lane cycle of
-phase, 6 ns at most. This leaves about 2 ns of margin.
+the FIFO at most about 13 core cycles after arrival (admission, one late
+sighting, one more slot, six stages), while the word is driven no earlier than
+t + 22 ns. The lane checks the synchronized write pointer when it drives a
+word, so the write must precede the drive by the two synchronizer stages, one
+late decision and up to one lane cycle of phase, 8 ns at most. This leaves
+about 1 ns of margin.
 
 FIFO target
 ~~~~~~~~~~~
 
-Pacing holds the issue word at most ``LEAD_WORDS`` - 1 = 8 words past
+Pacing holds the issue word at most ``LEAD_WORDS`` - 1 = 9 words past
 ``rd0_count``, which itself lags the reader by about 1.5 words. About three
 words are in the pipeline between framer and FIFO. The steady lane 0 FIFO
-occupancy is therefore about 8 - 1.5 - 3 = 3.5 words, and at least two words
-always separate writer and reader. Lane 1 is read
-in step with lane 0. Lane 2 is read on its own clock at the same bit rate, so
-its occupancy differs from lane 0's by the phase of its clock, less than two
-words.
+occupancy is therefore about 9 - 1.5 - 3 = 4.5 words, and at least three words
+always separate writer and reader, which covers the write pointer's two
+synchronizer stages and a late decision. Lane 1 is read in step with lane 0.
+Lane 2 is read on its own clock at the same bit rate, so its occupancy differs
+from lane 0's by the phase of its clock, less than two words. With
+``LEAD_WORDS`` at 9, lane 2 kept a single word of margin and underran after a
+late decision, which is why it is 10.
 
 At a link start the framer fills the lanes with idle blocks until pacing stops
 it, and the run flags rise once lane 0 has ``START_WORDS`` = 6 words written.
@@ -552,14 +598,24 @@ cycle.
 The value chosen after the first synthesis, and the cell counts that decided
 it, are in the run records.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit ``bb3a608``, together with the outline below.
+Every later change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and its commit message names that reason.
+
 Floorplan
 ---------
 
 The outline is a 2:1 rectangle with the long axis west to east, sized at the
 first synthesis for 52% utilization and fixed at RTL freeze. The measured cell
-area at ``STAGING_BLOCKS`` = 4 gives a die of 169.56 x 84.78 um, with the core
-inset 2.16 um on every side, which is the outline proposed for freeze. The nine macros
-take 2,294 um2. The units sit in data-flow order from west to east.
+area at ``STAGING_BLOCKS`` = 4 gave a die of 169.56 x 84.78 um (14,375.3
+um2), with the core inset 2.16 um on every side, at (2.16, 2.16) to
+(167.40, 82.62) um. The floorplan takes these figures as they stand and no
+longer derives them from the netlist, and the floorplan check fails on any
+other outline. The nine macros take 2,294 um2. The units sit in data-flow
+order from west to east.
 
 ::
 
