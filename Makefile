@@ -5,7 +5,7 @@ SHIFT_SDC ?= constraints/txgb_shift.sdc
 OPENROAD ?= openroad
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place picture check check-place check-floorplan ci clean-layout FORCE \
+.PHONY: all synth floorplan pdn place picture floorplan-picture check check-place check-floorplan ci clean-layout FORCE \
   model-check function early cts route eco gds final signoff
 
 all: place
@@ -24,7 +24,8 @@ cts: $(BUILD)/cts/txgb_cts.odb
 route: $(BUILD)/route/txgb_final.odb $(BUILD)/route/txgb_final.png
 eco: $(BUILD)/eco/txgb_eco.odb
 gds: $(BUILD)/gds/txgb.gds
-final: cts route eco gds
+final: cts route eco gds floorplan-picture
+floorplan-picture: $(BUILD)/eco/txgb_floorplan.png
 
 # CONTINUOUS INTEGRATION
 # The reference model against its cases, the bench on the RTL, the flow through
@@ -108,6 +109,11 @@ $(BUILD)/route/txgb_final.png: $(BUILD)/route/txgb_final_png.sha256
 	PICTURE_DEF=$(BUILD)/route/txgb_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 \
 	  || { tail -30 $(@D)/picture.log; exit 1; }
+	test -s $@
+
+# Units in colour, macros and pin groups, without wires, for the README.
+$(BUILD)/eco/txgb_floorplan.png: scripts/floorplan_picture.py $(BUILD)/eco/txgb_eco.def
+	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py $(BUILD)/eco/txgb_eco.def $@
 	test -s $@
 
 # GDS
