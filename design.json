@@ -74,9 +74,6 @@
       "tb/txgb_tb.sv"
     ],
     "inc": [],
-    "defines": [
-      "TXGB_SYNC_LATE"
-    ],
     "data": [
       "tests/cases"
     ],
@@ -93,7 +90,8 @@
       "+test=modes",
       "+test=ppm",
       "+test=stop",
-      "+test=ring"
+      "+test=ring",
+      "+test=fill"
     ]
   },
   "spec": "doc/plan.rst",
