@@ -225,9 +225,11 @@ if {$scan_step eq "swap"} {
   }
 
   # SCAN ENABLE TREE
-  # The enable fans out to every scan flop through buffers grouped by place,
-  # at most scan_enable_fanout loads each, with stronger buffers above the leaves. The tree is kept out of the
-  # placer's and repair's hands, since neither may rebuild it.
+  # The enable fans out to every scan flop through buffers grouped by place, at
+  # most scan_enable_fanout loads on a leaf and scan_enable_trunk_fanout above,
+  # up to one root, so that the port drives a single buffer and no trunk net
+  # spans the die. The tree is kept out of the placer's and repair's hands,
+  # since neither may rebuild it.
   proc split_by_place {loads limit} {
     set groups [expr {([llength $loads] + $limit - 1) / $limit}]
     if {$groups <= 1} {
@@ -253,10 +255,11 @@ if {$scan_step eq "swap"} {
   set buffers 0
   set tree_cells {}
   set tree_nets {}
-  while {[llength $loads] > $scan_enable_fanout} {
+  while {[llength $loads] > 1} {
     set next_loads {}
     set group 0
-    foreach cluster [split_by_place $loads $scan_enable_fanout] {
+    set fanout [expr {$level ? $scan_enable_trunk_fanout : $scan_enable_fanout}]
+    foreach cluster [split_by_place $loads $fanout] {
       set name "scan_enable_${level}_$group"
       set buffer_cell [lindex $scan_enable_buffers [expr {min($level, 1)}]]
       set buffer [odb::dbInst_create $block [$db findMaster $buffer_cell] "${name}_buffer"]

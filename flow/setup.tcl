@@ -120,6 +120,7 @@ set scan_chain_limit 1000
 set scan_enable_port scan_en
 set scan_enable_buffers {BUFx4_ASAP7_75t_R BUFx12f_ASAP7_75t_R}   ;# leaves, trunk
 set scan_enable_fanout 24
+set scan_enable_trunk_fanout 8
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_out_inverter INVx2_ASAP7_75t_R
 set scan_chain_file $build_dir/place/txgb_scan_chains.tsv
