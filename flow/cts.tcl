@@ -80,11 +80,11 @@ foreach {prefix bits} $lane_ports {
   }
 
   # LANE CLOCK
-  # The registers of a lane are clocked in small groups, each from its own
-  # driver beside them, so that no long leaf wire sets bits apart. One lane
-  # driver in the row of the forwarded clock port feeds the group drivers and
-  # the chain to the port driver. Each chain cell has a slot wide enough for
-  # any of the cells that balancing may choose.
+  # One lane driver in the row of the forwarded clock port clocks every register
+  # of the lane and feeds the chain to the port driver. Data and forwarded clock
+  # part at that driver's net, so the derates weigh only on the register, its
+  # inverter and the chain. Each chain cell has a slot wide enough for any of the
+  # cells that balancing may choose.
   set port_net [[$block findBTerm ${prefix}_fwd_clk] getNet]
   set driver [[$port_net getFirstOutput] getInst]
   set root_net [[$driver findITerm A] getNet]
@@ -94,27 +94,15 @@ foreach {prefix bits} $lane_ports {
   lappend keep_cells $lane_driver
   lappend lane_roots $prefix $lane_driver $root_net
   lappend tree_skips $lane_net
-
-  set groups [expr {($bits + $lane_group_size - 1) / $lane_group_size}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set first [expr {$group * $bits / $groups}]
-    set last [expr {($group + 1) * $bits / $groups - 1}]
-    set group_driver [odb::dbInst_create $block [$db findMaster $lane_group_driver] ${prefix}_group_driver_$group]
-    set group_net [odb::dbNet_create $block ${prefix}_group_clock_$group]
-    [$group_driver findITerm A] connect $lane_net
-    [$group_driver findITerm Y] connect $group_net
-    foreach register [lrange $registers $first $last] {
-      set clock_pin [$register findITerm CLK]
-      $clock_pin disconnect
-      $clock_pin connect $group_net
-    }
-    set middle [lindex $registers [expr {($first + $last) / 2}]]
-    set y [[$middle getBBox] yMin]
-    set x [expr {[[$middle getBBox] xMin] - [[$db findMaster $lane_scan_buffer] getWidth] - [[$group_driver getMaster] getWidth]}]
-    place_in_row $group_driver $x $y
-    lappend keep_cells $group_driver
-    lappend tree_skips $group_net
+  foreach register $registers {
+    set clock_pin [$register findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $lane_net
   }
+
+  # The port driver of the wrapper is a small buffer whose delay would all be
+  # unshared path, so it takes a fast cell of the same function.
+  $driver swapMaster [$db findMaster $lane_port_driver]
 
   [$driver findITerm A] disconnect
   set previous $lane_net
@@ -277,7 +265,7 @@ foreach entry $macro_clock_pins {
 puts "Macro clock pins: [llength $macro_clock_pins] on $macro_buffers drivers"
 
 # LANE DRIVERS ON THE TREE
-# The tree builder does not see the time behind the lane and group drivers, so
+# The tree builder does not see the time behind the lane drivers, so
 # each lane driver is hung on the tree afterwards, at the net of the right
 # polarity where the lane's registers come closest to the mean of the others.
 proc tree_nets {root_net} {
@@ -325,13 +313,9 @@ foreach {prefix lane_driver root_net} $lane_roots {
     }
   }
   set lane_pins {}
-  foreach group_net [$block getNets] {
-    if {[string match ${prefix}_group_clock_* [$group_net getName]]} {
-      foreach iterm [$group_net getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend lane_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        }
-      }
+  foreach iterm [[$block findNet ${prefix}_lane_clock] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend lane_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
   }
   set target [mean_latency $other_pins [$root_net getName] [lindex $timing_corners 0]]

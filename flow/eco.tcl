@@ -37,8 +37,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [cell_state]
 
   # FORWARDED CLOCK BALANCE
-  # A lane whose window misses, after the bias, is balanced again on the
-  # extracted wires. Flavours keep every pin where it is, and the chain cells
+  # A lane whose window has less than its margin, after the bias, is balanced
+  # again on the extracted wires. Flavours keep every pin where it is, and the chain cells
   # fit their slots, so no other cell moves.
   foreach {prefix bits} $lane_ports clock {fwd0 fwd1 fwd2} {
     set least ""
@@ -50,7 +50,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
       }
     }
-    if {$least >= 0} {
+    if {$least >= $lane_window_margin} {
       lappend report_lines [format "round %d forwarded %s least_slack_ps %.1f kept" $round $prefix $least]
       continue
     }

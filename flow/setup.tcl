@@ -138,9 +138,8 @@ set lane_ports {lane0 80 lane1 80 lane2 64}
 set lane_flop SDFHx4_ASAP7_75t_SL
 set lane_inverter INVx3_ASAP7_75t_SL
 set lane_scan_buffer BUFx2_ASAP7_75t_R
-set lane_clock_driver BUFx16f_ASAP7_75t_L
-set lane_group_driver BUFx6f_ASAP7_75t_SL
-set lane_group_size 10
+set lane_clock_driver BUFx24_ASAP7_75t_SL
+set lane_port_driver BUFx12f_ASAP7_75t_SL
 set lane_leaf_width *3
 set lane_leaf_spacing *2
 set lane_delay_cells {BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
@@ -154,6 +153,7 @@ foreach size {BUFx4 BUFx5 BUFx6f BUFx8 BUFx12f} {
 # later against its data than the flow does, at every corner, so the lanes are
 # balanced with setup credited and hold charged by that much.
 set lane_timing_bias 1.4
+set lane_window_margin 3.0        ;# ps on each side, after the bias
 set lane_flavours {R L SL}
 set lane_detours {lane0 -35.0 lane1 35.0 lane2 0.0}   ;# um, south is negative
 set detour_column_offset 8.0

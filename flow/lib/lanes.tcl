@@ -125,13 +125,10 @@ proc forwarded_arrival {port clock scene} {
   return [list $early $late]
 }
 
-# Cells of a lane's data side: its group drivers, registers and port inverters.
+# Cells of a lane's data side: its registers and port inverters.
 proc lane_data_cells {prefix bits} {
   set block [ord::get_db_block]
   set cells {}
-  for {set group 0} {[set inst [$block findInst ${prefix}_group_driver_$group]] ne "NULL"} {incr group} {
-    lappend cells $inst
-  }
   for {set bit 0} {$bit < $bits} {incr bit} {
     set inverter [[[[$block findBTerm "${prefix}_data\[$bit\]"] getNet] getFirstOutput] getInst]
     lappend cells $inverter [[[[$inverter findITerm A] getNet] getFirstOutput] getInst]
@@ -145,15 +142,16 @@ proc flavour_of {master flavour} {
   return $name
 }
 
-# Balances a lane's data against its forwarded clock. The data side may take
-# other threshold flavours (one for the group drivers, one for the registers,
-# one for the inverters), which keeps every pin where it is, and the chain may
-# take any of the candidate cells, which fit its slots. Setup slack at the
-# ports moves with the early arrival of the forwarded clock and hold slack
-# against its late arrival, so each chain is judged by that arrival and each
-# data side by the slacks it gives with the chain as it stands. The choice with
-# the largest least slack over the scenes, after the bias that moves setup and
-# hold slack apart, is kept.
+# Balances a lane's data against its forwarded clock. Each bit's register and
+# inverter may take other threshold flavours, which keeps every pin where it
+# is, and the chain may take any of the candidate cells, which fit its slots.
+# Setup slack at the ports moves with the early arrival of the forwarded clock
+# and hold slack against its late arrival, so each chain is judged by that
+# arrival and each bit by the slacks it gives with the chain as it stands. The
+# bits see the lane clock at slightly different times along its net, so for
+# every chain each bit takes the pair of flavours that gives it the largest
+# least slack over the scenes, after the bias that moves setup and hold slack
+# apart, and the chain whose worst bit is best is kept.
 proc balance_lane {prefix bits clock scenes flavours candidates bias} {
   set db [ord::get_db]
   set chain [forwarded_chain $prefix]
@@ -166,72 +164,122 @@ proc balance_lane {prefix bits clock scenes flavours candidates bias} {
   set start_data [lmap inst $data {[$inst getMaster] getName}]
   set base_arrivals {}
   foreach scene $scenes {
-    lappend base_arrivals $scene [forwarded_arrival $port $clock $scene]
+    lappend base_arrivals {*}[forwarded_arrival $port $clock $scene]
   }
 
   # DATA SIDE
-  set data_slacks {}
-  foreach group_flavour $flavours {
-    foreach register_flavour $flavours {
-      foreach inverter_flavour $flavours {
-        foreach inst $data master $start_data {
-          set flavour [expr {[string match BUF* $master] ? $group_flavour : [string match INV* $master] ? $inverter_flavour : $register_flavour}]
-          $inst swapMaster [$db findMaster [flavour_of $master $flavour]]
-        }
-        lappend data_slacks [list $group_flavour $register_flavour $inverter_flavour] [lane_window_slacks $clock $scenes]
-      }
+  # Every bit is measured in every pair of flavours at once, since the bits do
+  # not load one another: slacks by pair, then by bit, as {setup hold} per scene.
+  set pairs {}
+  foreach register_flavour $flavours {
+    foreach inverter_flavour $flavours {
+      lappend pairs [list $register_flavour $inverter_flavour]
     }
   }
-  foreach inst $data master $start_data {
-    $inst swapMaster [$db findMaster $master]
+  set pair_slacks {}
+  foreach pair $pairs {
+    set_lane_flavours $data $start_data $pair
+    set by_bit [lrepeat $bits {}]
+    foreach scene $scenes {
+      set bit 0
+      foreach slacks [lane_bit_slacks $prefix $bits $scene] {
+        lset by_bit $bit [concat [lindex $by_bit $bit] $slacks]
+        incr bit
+      }
+    }
+    lappend pair_slacks $by_bit
   }
 
   # CHAIN
-  set chain_arrivals {}
+  # Chains that move the clock alike are judged once.
+  set shifts {}
   foreach cells $candidates {
     foreach inst $chain cell $cells {
       $inst swapMaster [$db findMaster $cell]
     }
-    set arrivals {}
-    foreach scene $scenes {
-      lappend arrivals $scene [forwarded_arrival $port $clock $scene]
+    set shift {}
+    foreach scene $scenes {base_early base_late} $base_arrivals {
+      lassign [forwarded_arrival $port $clock $scene] arrival_early arrival_late
+      lappend shift [format %.1f [expr {$arrival_early - $base_early}]] [format %.1f [expr {$base_late - $arrival_late}]]
     }
-    lappend chain_arrivals $cells $arrivals
+    if {![dict exists $shifts $shift]} {
+      dict set shifts $shift $cells
+    }
   }
 
+  # CHOICE
   set best ""
-  foreach {flavours_choice slacks} $data_slacks {
-    foreach {cells arrivals} $chain_arrivals {
-      set least ""
-      foreach scene $scenes {
-        lassign [dict get $slacks $scene] setup hold
-        lassign [dict get $arrivals $scene] early late
-        lassign [dict get $base_arrivals $scene] base_early base_late
-        foreach slack [list [expr {$setup + $early - $base_early + $bias}] [expr {$hold - $late + $base_late - $bias}]] {
-          if {$least eq "" || $slack < $least} {
-            set least $slack
+  dict for {shift cells} $shifts {
+    set lane_least ""
+    set choice {}
+    for {set bit 0} {$bit < $bits} {incr bit} {
+      set bit_best ""
+      foreach pair $pairs by_bit $pair_slacks {
+        set least ""
+        foreach {setup hold} [lindex $by_bit $bit] {setup_shift hold_shift} $shift {
+          foreach slack [list [expr {$setup + $setup_shift + $bias}] [expr {$hold + $hold_shift - $bias}]] {
+            if {$least eq "" || $slack < $least} {
+              set least $slack
+            }
           }
         }
+        if {$bit_best eq "" || $least > [lindex $bit_best 0]} {
+          set bit_best [list $least $pair]
+        }
       }
-      if {$best eq "" || $least > [lindex $best 0]} {
-        set best [list $least $flavours_choice $cells]
+      lappend choice [lindex $bit_best 1]
+      if {$lane_least eq "" || [lindex $bit_best 0] < $lane_least} {
+        set lane_least [lindex $bit_best 0]
       }
+      if {$best ne "" && $lane_least <= [lindex $best 0]} {
+        break
+      }
+    }
+    if {$best eq "" || $lane_least > [lindex $best 0]} {
+      set best [list $lane_least $cells $choice]
     }
   }
 
-  lassign $best least flavours_choice cells
-  lassign $flavours_choice group_flavour register_flavour inverter_flavour
-  foreach inst $data master $start_data {
-    set flavour [expr {[string match BUF* $master] ? $group_flavour : [string match INV* $master] ? $inverter_flavour : $register_flavour}]
-    $inst swapMaster [$db findMaster [flavour_of $master $flavour]]
-  }
+  lassign $best least cells choice
   foreach inst $chain cell $cells {
     $inst swapMaster [$db findMaster $cell]
+  }
+  set counts {}
+  for {set bit 0} {$bit < $bits} {incr bit} {
+    set pair [lindex $choice $bit]
+    set_lane_flavours [lrange $data [expr {2 * $bit}] [expr {2 * $bit + 1}]] \
+      [lrange $start_data [expr {2 * $bit}] [expr {2 * $bit + 1}]] $pair
+    dict incr counts [join $pair /]
   }
   foreach inst [concat $chain $data] {
     $inst setDoNotTouch 1
   }
-  return [list $least $flavours_choice $cells $start_chain]
+  return [list $least [lmap {pair count} $counts {string cat $pair : $count}] $cells $start_chain]
+}
+
+# Gives the data cells of a lane, or of one bit, one pair of flavours:
+# {register inverter}.
+proc set_lane_flavours {cells masters pair} {
+  set db [ord::get_db]
+  lassign $pair register_flavour inverter_flavour
+  foreach inst $cells master $masters {
+    set flavour [expr {[string match INV* $master] ? $inverter_flavour : $register_flavour}]
+    $inst swapMaster [$db findMaster [flavour_of $master $flavour]]
+  }
+}
+
+# Setup and hold slack of each data port of a lane, in one scene: {setup hold} by bit.
+proc lane_bit_slacks {prefix bits scene} {
+  set result {}
+  for {set bit 0} {$bit < $bits} {incr bit} {
+    set port [get_ports "${prefix}_data\[$bit\]"]
+    set slacks {}
+    foreach side {max min} {
+      lappend slacks [get_property [lindex [find_timing_paths -to $port -scene $scene -path_delay $side] 0] slack]
+    }
+    lappend result $slacks
+  }
+  return $result
 }
 
 # Every chain of the given length from the candidate cells.
