@@ -12,6 +12,7 @@ all: place
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/handoff.mk
 
 # TARGETS
 synth: $(NETLIST)
@@ -26,6 +27,7 @@ eco: $(BUILD)/eco/txgb_eco.odb
 gds: $(BUILD)/gds/txgb.gds
 final: cts route eco gds floorplan-picture
 floorplan-picture: $(BUILD)/eco/txgb_floorplan.png
+handoff: $(HANDOFF_VIEWS)
 
 # CONTINUOUS INTEGRATION
 # The reference model against its cases, the bench on the RTL, the flow through
