@@ -4,7 +4,9 @@ TXGB design review
 The plan was reviewed before design work by reviewers who had no part in it and
 had only the requirements and the plan. Each worked concrete cases through it.
 A second review of the plan added cases C1 to C3. Every finding below held for
-the plan, and the fix is in the specification. The last column names the
+the plan, and the fix is in the specification. Case C4 was found later by a
+bench model of late synchronizer decisions, and cases T1 to T3 are gaps in the
+bench that surviving mutants showed, with no fault behind them. The last column names the
 testbench run or report that covers it.
 
 .. list-table::
@@ -108,3 +110,37 @@ testbench run or report that covers it.
        send slots 0 to 3 of the next frame, seal each lane's last word with
        zeros, drain, then lower the run flags. Unread ingress entries stay.
      - bench run ``stop``
+   * - C4
+     - A synchronizer that resolves one destination cycle late shows the lane
+       0 read count or the write pointer a cycle later. Lane 2 then underran
+       30 ns after each three-lane start with one word of margin, and the
+       admission target moved a whole word for one arrival edge, spreading
+       the latency by up to 2.89 ns against 2.0.
+     - serious
+     - ``LEAD_WORDS`` 10 and ``ADMIT_WORDS`` 12 give every FIFO one more word.
+       The link tracks the phase of the lane 0 reads and flags a read that
+       is due but not yet seen, and the admission target adds it in.
+     - latency check (``make check-latency``): latency runs built with late
+       decisions at seeds 1 to 3 in both modes, r05
+   * - T1
+     - No run took the lane FIFOs away from the fill that pacing holds, so a
+       fault in lane 1's written check or read pointer went unseen.
+     - test gap
+     - None needed in the design. Lanes 0 and 1 start late against a full
+       ingress buffer, their clock pauses twice in a stream, and short lane
+       resets fall while the core writes. Lane 1 still never exceeds 10
+       words, so the faults stay out of reach (r06).
+     - bench run ``fill``
+   * - T2
+     - No three-lane orderly stop checked that lane 2 shows only written
+       words and then zeros.
+     - test gap
+     - None needed in the design.
+     - bench run ``fill`` (three stops in three-lane operation)
+   * - T3
+     - No run checked when a capture shows a ring update, or that the applied
+       configuration is fetched again after a core reset.
+     - test gap
+     - None needed in the design. The interface bounds the handshakes only
+       from above, so a faster handshake stays legal.
+     - bench run ``ring``

@@ -224,7 +224,8 @@ Lanes
 Each lane drives one word per cycle of its lane clock. The word launches on
 the lane clock's rising edge and the forwarded clock is the lane clock itself,
 driven through a clock cell, so every data bit changes within ±50 ps of the
-forwarded clock's rising edge at the pins. The PHY centres its sampling clock.
+forwarded clock's rising edge at the pins. The PHY centres its sampling clock
+and needs 200 ps of setup and 200 ps of hold around it.
 
 A stopped lane, a lane in reset and a lane after an underrun drive all-zero
 words. Lane 2 drives zeros in two-lane operation.

@@ -54,3 +54,30 @@ forwarded-clock windows are not meaningful (see the records).
      - 0 over real tracks
      - 0
      - 13,295 core, 5,707 cells
+   * - r05
+     - ``bb3a608``
+     - bench, latency runs with late synchronizer decisions
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not laid out
+   * - r06
+     - ``e728cc7``
+     - bench, coverage and mutants; no survivor caught
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not laid out
+   * - r07
+     - ``11b50f1``
+     - ECO and GDS, four lane window attempts, scan enable tree
+     - +1.16 (sign-off, lane window, SS)
+     - 0
+     - +1.02 (sign-off, lane window, SS)
+     - 0 over real tracks
+     - 0
+     - 13,295 core

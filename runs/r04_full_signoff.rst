@@ -44,8 +44,16 @@ names restored (r03), and recorded its figures in ``runs/signoff.csv``
 Other figures of the run: 36,982 placed cells, 60.9% utilization after
 repair, 245,192 um of signal wire, clock skew 22.4 ps and latency 243 ps
 (sign-off's clocks figures), clock slew 27.8 ps at TT, power 87.7 mW on the
-workload at TT (70.3 mW of it in the macros, counting 3 mW each as locked),
-static drop 0.97% (6.8 mV). The drop is fed over the block's M9 supply pins,
+workload at TT, static drop 0.97% (6.8 mV).
+
+Correction, read from the power and IR reports of the later run r08 (87.6 mW,
+same make-up): the macros' 70.3 mW is not 3 mW each. Each register file draws
+its own Liberty power on the workload (4.2 mW for each 64x64, 5.5 mW for each
+128x64, 43.3 mW for the nine), and sign-off adds the 3 mW per macro of the
+lock's ``macro_mw`` on top (27.0 mW). The static IR-drop analysis takes every
+instance at that power, so it fed 7.2 mW to each 64x64 and 8.5 mW to each
+128x64 register file, 87.6 mW in all at TT, 0.70 V, which is why its 6.8 mV
+is 0.97%. The drop is fed over the block's M9 supply pins,
 as a block is fed from the level above, so the top level's own share comes
 on top of it.
 
