@@ -81,3 +81,12 @@ forwarded-clock windows are not meaningful (see the records).
      - 0 over real tracks
      - 0
      - 13,295 core
+   * - r08
+     - ``c96ff91``
+     - full sign-off, OPEN on mutants only; own checks; hand-off views
+     - +48.7 (sign-off, func SS); lane windows +1.16
+     - 0
+     - +8.5 (FF); lane windows +1.02
+     - 0 over real tracks
+     - 0
+     - 13,295 core, 5,685 cells
