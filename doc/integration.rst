@@ -1,0 +1,422 @@
+TXGB integration notes
+======================
+
+TXGB is the transmit gearbox and lane distributor of one USB4 version 2 host
+router port. It takes 128-bit transfers on a credit-based link at its west
+edge, frames them into 132-bit blocks, scrambles them, protects every frame of
+12 blocks with two interleaved RS(105,99) codewords and deals the coded stream
+onto two or three 40 Gb/s lanes at its east edge, each lane with a forwarded
+clock. It is built in ASAP7 as one flat level, ``txgb``, with a 1.0 GHz core
+clock at the slow corner (SS, 0.63 V, 100 C), and contains nine register-file
+macros (four ``fakeregfile_128x64`` ingress banks and five
+``fakeregfile_64x64`` FIFO macros). The router top places it as a hard macro.
+It has one supply pair, ``VDD`` and ``VSS``, in a single voltage domain.
+
+The behaviour behind these notes is in the TXGB specification and the TXGB
+interface. Figures taken from a run name the run, and the run records hold the
+reports. The block is not signed off. Run r08 ends with SIGNOFF OPEN, and the
+only open check is the mutant bar of the testbench.
+
+=============================  ===========================================  ========
+item                           figure                                       run
+=============================  ===========================================  ========
+die                            169.56 x 84.78 um (14,375.3 um2), fixed at
+                               RTL freeze
+core                           (2.16, 2.16) to (167.40, 82.62) um, inset
+                               2.16 um on every side
+placed cells                   37,010                                       r08
+utilization                    52.2% from synthesized cells and macros      r02
+utilization after repair       60.7% with scan, taps and repair buffers     r08
+supply                         ``VDD`` and ``VSS``, 0.63 V at SS
+power on the workload at TT    87.6 mW                                      r08
+=============================  ===========================================  ========
+
+Clocks
+------
+
+==============  ===========================  ==========  ===========  ===============================
+clock           pin or source                func        shift        domain
+==============  ===========================  ==========  ===========  ===============================
+``core_clk``    west pin                     1.000 ns    5.0 ns       ingress to gearbox, FIFO
+                                                                      write sides
+``lane01_clk``  east pin, between lanes      2.000 ns    5.0 ns       FIFO read sides and outputs
+                0 and 1                                               of lanes 0 and 1
+``lane2_clk``   east pin, at lane 2          1.600 ns    5.0 ns       FIFO read side and outputs
+                                                                      of lane 2
+``ring_clk``    north pin                    10.000 ns   5.0 ns       register ring
+``fwd0``        ``lane0_fwd_clk``            2.000 ns                 from ``lane01_clk``
+``fwd1``        ``lane1_fwd_clk``            2.000 ns                 from ``lane01_clk``
+``fwd2``        ``lane2_fwd_clk``            1.600 ns                 from ``lane2_clk``
+==============  ===========================  ==========  ===========  ===============================
+
+The four source clocks are asynchronous to each other inside the block, and
+every crossing between them is synchronized there (TXGB specification,
+section Crossings). The top therefore owes no phase relation between
+``core_clk``, ``ring_clk`` and the lane clocks. Setup uncertainty is 3% of
+each period and hold uncertainty 10 ps, in both modes. In shift mode all four source clocks run at 5.0 ns and
+the scan chains shift on them (see Scan).
+
+The lane clocks are the exception. PHY A and PHY B must take one frequency
+reference, so that ``lane01_clk`` and ``lane2_clk`` differ only in phase
+(TXGB specification, section Integration requirements). Every slot is cut
+into equal slices across the lanes, and no fixed share can follow two
+free-running clocks. With lane 2's clock 100 ppm slow, fixed shares drain
+lanes 0 and 1 in about 80 us (TXGB design review, R2). The block catches this
+as an underrun or an overflow and restarts the link, but that is a fault path
+and not a mode of operation.
+
+``lane2_clk`` is gated off in two-lane operation. ``lane2_rst_n`` must be
+asserted before the clock stops and held asserted until it runs again. This
+is part of the fix for a stale lane 2 read pointer at the next three-lane
+start (TXGB design review, R3).
+
+Each forwarded clock is its lane clock driven through one clock cell, and it
+runs whenever the lane clock runs. Data and forwarded clock leave on the same
+rising edge. The forwarded clocks share one balanced leaf group with their
+lane's output registers and split from them close to the pins (TXGB
+specification, section Clock trees).
+
+Each source clock has its own tree inside the block. The limits hold per
+domain at SS and FF.
+
+=====================================  =========  ================================  =====
+figure                                 limit      measured                          run
+=====================================  =========  ================================  =====
+clock skew per domain                  80 ps      55.3 ps worst (``core_clk``, SS)  r08
+insertion delay per domain             350 ps     302.9 ps worst (``core_clk``,     r08
+                                                  SS)
+sign-off's clock skew and latency                 27.7 ps and 235 ps                r08
+=====================================  =========  ================================  =====
+
+Resets
+------
+
+==================  =====  ================  ==================================================
+port                edge   released on       resets
+==================  =====  ================  ==================================================
+``core_rst_n``      west   ``core_clk``      ingress, credit counter, coded stream, counters,
+                                             configuration copy
+``lane01_rst_n``    east   ``lane01_clk``    read sides and outputs of lanes 0 and 1
+``lane2_rst_n``     east   ``lane2_clk``     read side and output of lane 2
+``ring_rst_n``      north  ``ring_clk``      ring shift and update registers
+==================  =====  ================  ==================================================
+
+Every reset is active low. It is asserted asynchronously and released through
+a two-stage synchronizer of its own domain, so the top may release it at any
+time. The domain leaves reset on the second rising edge of its clock after the
+pin rises and works normally from the third, which means the clock must run
+for a release to take effect. The block bounds the path from each reset pin to
+its synchronizer by one period of the domain and checks no hold on it.
+
+The specification sets no order in which the four resets must release at
+power-up. Four of its rules bear on the order:
+
+* After ``ring_rst_n`` the update register holds ``link_enable`` at 0, so no
+  link starts until software sets it through the ring.
+* When ``core_rst_n`` releases, the core asks the ring for a copy of the
+  configuration, which arrives within about 10 ring cycles.
+* A link starts only when the core's copy has ``link_enable`` set and every
+  active lane is out of reset and reports that it has stopped.
+* ``lane2_rst_n`` stays asserted in two-lane operation while ``lane2_clk`` is
+  gated.
+
+The sender on the transport link must clear its own credit count while
+``core_rst_n`` is asserted and starts with no credits after release. The block
+then owes 256 credits and returns them as ``tl_credit`` pulses, at most one a
+cycle, from the third ``core_clk`` edge after release. A sender that kept its
+count through the reset would hold more credits than the buffer has entries
+(TXGB design review, R5).
+
+A reset of one domain alone has the effect below (TXGB specification, section
+Resets of one domain).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - Clears the ingress buffer, the credit counter, the coded stream, the
+       counters and the configuration copy. ``tl_credit`` stays low and
+       ``tl_valid`` is ignored while it is asserted. The run flags fall and
+       the lanes drive zeros. After release the core fetches the configuration
+       and starts fresh if ``link_enable`` is set.
+   * - ``lane01_rst_n``
+     - Resets the read sides and outputs of lanes 0 and 1 to zero. The core
+       restarts the link once both are out of reset.
+   * - ``lane2_rst_n``
+     - Resets the read side and output of lane 2 to zero. The core restarts
+       the link in three-lane operation and ignores the reset in two-lane
+       operation.
+   * - ``ring_rst_n``
+     - The ring returns to its reset values. Traffic and the core's
+       configuration copy continue, and no handshake starts. The ring control
+       inputs are ignored while it is asserted.
+
+Port timing
+-----------
+
+Every input is sampled and every output launched on the rising edge of its
+clock. Sign-off takes every input as driven by a ``BUFx4_ASAP7_75t_R`` and
+every output as loaded with 4 fF, in both modes. These are assumptions of the
+block's own sign-off and nothing more. The Liberty models of the hand-off are
+written without them, so the top applies its own drivers and loads.
+
+West and north budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets below count from the mean arrival of the clock edge at the
+block's registers, not from the clock pin. The constraints take this
+reference from a register clock pin of the built tree (``at_mean_arrival``).
+With up to 302.9 ps of insertion delay in the block (r08), that edge comes
+later than the edge at the clock pin. An input delay is the time the top may
+take from that edge to the pin, and an output delay the time it keeps for
+itself after the pin. The figures hold in func and shift mode.
+
+===================================================  ============  ===============  ========  =====
+ports                                                kind          clock            max       min
+===================================================  ============  ===============  ========  =====
+``tl_data``, ``tl_ctrl``, ``tl_valid``               input         ``core_clk``     450 ps    0
+``tl_credit``                                        output        ``core_clk``     500 ps    0
+``ring_in``, ``ring_capture``, ``ring_shift``,       input         ``ring_clk``     4.0 ns    0
+``ring_update``
+``ring_out``                                         output        ``ring_clk``     4.0 ns    0
+``scan_in[k]``, ``scan_out[k]``                      both          clock of         40% of    0
+                                                                   chain k          period
+===================================================  ============  ===============  ========  =====
+
+``scan_en`` and ``test_mode`` are held by case analysis in each mode and carry
+no budget. The reset pins are bounded as described under Resets. The sender
+must not put ``4'hC`` on ``tl_ctrl``, because a receiver takes such a block
+for an idle block (TXGB specification, section Blocks).
+
+Lane windows
+~~~~~~~~~~~~
+
+Every lane data bit changes within ±50 ps of its forwarded clock's rising edge
+at the pins, at SS and FF. Sign-off checks this against the pins, not against
+the mean clock arrival, as an output delay of -50 ps (max) and +50 ps (min)
+against ``fwd0``, ``fwd1`` or ``fwd2`` on the same edge, with 3% setup
+uncertainty (60 ps for lanes 0 and 1, 48 ps for lane 2). The PHY centres its
+sampling clock and needs 200 ps of setup and 200 ps of hold around it.
+
+Lanes 0 and 1 must land at the PHY within 200 ps of each other, and
+``lane01_clk`` enters between their pins for that reason. The block uses 56 ps
+of this at SS, which leaves 144 ps at SS for the top's routes from the pins to
+the PHY. Those routes also add their own skew between each data bit and its
+forwarded clock, for which the block's documents set no budget. Over SS and
+FF together, every lane 0 and 1 data bit lies 18.5 to 25.1 ps before its
+forwarded clock edge at the pins, and every lane 2 bit 8.7 to 15.0 ps before
+it (r08). The per-bit figures are in the lane output report of each run.
+
+=========================================  ===================  =================  ==================  =====
+figure                                     SS                   TT                 FF                  run
+=========================================  ===================  =================  ==================  =====
+window slack, setup / hold, lanes 0, 1     +1.16 / +1.02 ps     +1.08 / +6.37 ps   +1.03 / +8.44 ps    r08
+window slack, setup / hold, lane 2         +3.55 / +14.9 ps                        +4.50 / +21.3 ps    r08
+lanes 0 and 1 against each other           56.3 ps                                 41.0 ps             r08
+=========================================  ===================  =================  ==================  =====
+
+A stopped lane, a lane in reset and a lane after an underrun drive all-zero
+words, and lane 2 drives zeros in two-lane operation. During scan shift the
+lane words carry chain contents and are timed against the lane clocks at 40%
+of the shift period, so the PHY sees them toggle.
+
+Pins
+----
+
+Signal pins stand on the die edge, on M4 at the west and east edges and on M5
+at the north and south edges. Positions are pin centres in um from the die's
+lower left corner, as the floorplan places them. The west, east and north
+pins are centred on the core.
+
+West edge, M4, 0.432 um pitch, north to south:
+
+====================================================  ===============================
+pins                                                  y (um)
+====================================================  ===============================
+``tl_data[127]`` to ``tl_data[64]``                   71.532 to 44.316
+``tl_ctrl[3]`` to ``tl_ctrl[0]``                      43.884 to 42.588
+``tl_valid``, ``core_clk``                            42.156, 41.724
+``core_rst_n``, ``tl_credit``                         41.292, 40.860
+``tl_data[63]`` to ``tl_data[0]``                     40.428 to 13.212
+====================================================  ===============================
+
+East edge, M4, 0.288 um pitch, north to south:
+
+====================================================  ===============================
+pins                                                  y (um)
+====================================================  ===============================
+``lane2_data[63]`` to ``lane2_data[32]``              75.516 to 66.588
+``lane2_rst_n``, ``lane2_fwd_clk``, ``lane2_clk``     66.300, 66.012, 65.724
+``lane2_data[31]`` to ``lane2_data[0]``               65.436 to 56.508
+``lane0_data[79]`` to ``lane0_data[40]``              56.220 to 44.988
+``lane0_fwd_clk``                                     44.700
+``lane0_data[39]`` to ``lane0_data[0]``               44.412 to 33.180
+``lane01_clk``, ``lane01_rst_n``                      32.892, 32.604
+``lane1_data[79]`` to ``lane1_data[40]``              32.316 to 21.084
+``lane1_fwd_clk``                                     20.796
+``lane1_data[39]`` to ``lane1_data[0]``               20.508 to 9.276
+====================================================  ===============================
+
+North edge, M5, 1.728 um pitch, west to east:
+
+====================================================  ===============================
+pins                                                  x (um)
+====================================================  ===============================
+``ring_clk``, ``ring_rst_n``, ``ring_in``             79.596, 81.324, 83.052
+``ring_capture``, ``ring_shift``                      84.780, 86.508
+``ring_update``, ``ring_out``                         88.236, 89.964
+====================================================  ===============================
+
+South edge, M5, west to east. Each ``core_clk`` chain has its pair of pins
+below the ninth of the core that it covers, ``scan_out[k]`` 0.864 um east of
+``scan_in[k]``. The test controls and the other chains stand near the middle
+and at the east end.
+
+====================================================  ===============================
+pins                                                  x (um)
+====================================================  ===============================
+``scan_in[0]`` to ``scan_in[4]``                      10.908, 29.292, 47.628, 66.012,
+                                                      84.348
+``scan_in[5]`` to ``scan_in[8]``                      102.732, 121.068, 139.452, 157.788
+``scan_in[11]``, ``test_mode``                        81.324, 83.052
+``scan_en``, ``scan_out[11]``                         86.508, 88.236
+``scan_in[9]``, ``scan_out[9]``                       160.812, 161.676
+``scan_in[10]``, ``scan_out[10]``                     162.540, 163.404
+====================================================  ===============================
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid, so
+the top connects to them on M9. Signals inside the block route on M2 to M7
+(M1 holds the cell pins and rails), clock nets on M4 to M7, and M8 and M9
+carry only power.
+
+======================  ===========================================  ======  =======  =====  ======
+layer                   use                                          width   spacing  pitch  offset
+======================  ===========================================  ======  =======  =====  ======
+M1, M2                  rails along the rows                         0.018
+M5                      straps over the cells                        0.12    0.072    2.7    0.3
+M6                      straps over the cells                        0.288   0.096    2.7    0.513
+M7                      coarse mesh                                  0.544   0.544    10.8   2.16
+M8                      coarse mesh                                  1.6     1.6      10.8   3.24
+M9                      coarse mesh and supply pins                  1.6     1.6      10.8   3.24
+M5 over each macro      joins the macro's M4 supply pins to M6       0.12    0.072    2.16   1.0
+======================  ===========================================  ======  =======  =====  ======
+
+Sizes are in um. The straps stand at half the pitch of the platform's own
+grid, to keep the static drop within the limit. The platform gives M8 and M9
+no resistance, and the flow sets 8.4e-3 and 8.9e-3 for them
+(``set_layer_rc``) before its grid analysis. A top-level analysis needs values
+for these layers too.
+
+The static drop may reach 3% per rail in all, counting 3 mW for each
+register-file macro. The block's figure below is measured with the block fed
+over its M9 pins, so the top level's drop down to those pins comes on top of
+it and must fit in the remainder of the 3%.
+
+============================================================  ====================  =====
+figure                                                        value                 run
+============================================================  ====================  =====
+static drop of the block, fed at its M9 pins, TT, 0.70 V      0.97% (6.8 mV)        r08
+placement estimate with the flow's default activity           2.33% (VDD),          r02
+                                                              2.46% (VSS)
+============================================================  ====================  =====
+
+Sign-off analyses the drop at the typical corner, 0.70 V, on the workload's
+power of 87.6 mW. That power holds each register file's own Liberty power on
+the workload (4.2 mW for each 64x64, 5.5 mW for each 128x64) plus the 3 mW per
+macro that the specification counts, so 7.2 and 8.5 mW a macro. The block
+takes 0.97% of the 3%, which leaves 2.03% (14.2 mV at 0.70 V) per rail to the
+levels above.
+
+Scan
+----
+
+The block has 12 scan chains, each within one clock domain, so no lockup
+latches are needed. Macros are not in chains, and no chain ends on a
+synchronizer's first stage.
+
+==========  ================  ==========================
+chains      clock             flops (r08)
+==========  ================  ==========================
+0 to 8      ``core_clk``      746 to 747 each
+9           ``lane01_clk``    236
+10          ``lane2_clk``     105
+11          ``ring_clk``      375
+==========  ================  ==========================
+
+The chains of the final netlist hold 7,431 flops in all (r08). The flow
+writes the order and length of every chain to its chain list,
+``build/place/txgb_scan_chains.tsv``.
+
+For shift, every source clock runs at 200 MHz (5.0 ns), ``scan_en`` and
+``test_mode`` are held high, and the clock gates are opened by their test
+enable. ``test_mode`` bypasses the reset synchronizers, so the four reset pins
+reach their flops directly and are controlled from the pins during scan. Both
+controls must be low in functional operation.
+
+The chains invert. The ASAP7 scan flop has only an inverted output (QN), so
+every stage inverts the shifted bit, and every second flop of a chain holds
+its bit inverted against ``scan_in``. The chain list marks those flops. A
+chain of odd length ends on an inverter, so ``scan_out`` repeats ``scan_in``
+after as many shifts as the chain has flops.
+
+The ``scan_en`` buffer tree is fixed after placement and has a single root,
+so the pin drives one buffer. Its worst input slew is 0.199 ns against a
+0.32 ns limit at SS (r07), with ``scan_en`` driven by the assumed
+``BUFx4_ASAP7_75t_R``.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final layout into
+``build/handoff/``.
+
+======================================  =====================  ==========================================
+view                                    one per                note
+======================================  =====================  ==========================================
+merged GDS                                                     register files stay as references
+LEF abstract                                                   pins, obstructions, M9 supply pins
+netlist with physical-only cells
+netlist without physical-only cells
+SPEF                                    corner (SS, TT, FF)
+SDC                                     mode (func, shift)
+Liberty timing model                    corner (SS, TT, FF)    no port driver or load assumptions
+======================================  =====================  ==========================================
+
+Two parts of these views rest on estimates. The register files have a
+typical-only timing view, which every corner takes with a 10% derate (against
+5% on every other cell), so every timing arc through a macro is an estimate.
+In r08 no arc of the model is set by such a path, and a notes file beside
+each model lists the paths through a macro. The register files also have no
+GDS, so the merged GDS holds them only as references to cells it does not
+contain.
+
+The top must know three things about the timing model. Its setup and hold
+arcs carry the block's 5% derates, while its clock-to-output arcs do not, so
+the top derates the instance's delays as it does any cell's. The model holds
+no path exceptions, so the top creates ``fwd0``, ``fwd1`` and ``fwd2`` on the
+forwarded clock pins and applies the lane windows itself. The three SPEF
+files hold one extraction, since ASAP7 has one set of extraction rules. In the
+LEF the M1 to M7 obstruction covers the whole block, the signal pins on M4
+and M5 included, and routing to them from a top has not been tried.
+
+``make check-model`` compares a ``tl_data`` setup, the ``tl_credit``
+clock-to-output and a lane 0 bit with its forwarded clock in the SS and FF
+models against flat timing of the routed block, and fails beyond 5 ps. In r08
+they agreed within 2.1 ps.
+
+Known weaknesses
+----------------
+
+* The lane 0 and 1 windows pass by about 1 ps at SS and FF (r08). A small
+  change in the block can fail them, and any rebuilt view must be checked
+  against them again.
+* The latency spread over clock phases is 1.996 ns against 2.0 ns (r08).
+* The router draws the lane clock nets at plain width, without the wide-wire
+  rule set.
+* Every path through a register-file macro rests on its typical-only view.
