@@ -90,3 +90,12 @@ forwarded-clock windows are not meaningful (see the records).
      - 0 over real tracks
      - 0
      - 13,295 core, 5,685 cells
+   * - r09
+     - ``4208f85``
+     - release 1.0 from a clean checkout: make signoff OPEN, release FAIL on mutants
+     - +48.7 (sign-off, func SS); lane windows +1.16
+     - 0
+     - +8.5 (FF); lane windows +1.02
+     - 0 over real tracks
+     - 0
+     - 13,295 core, 5,685 cells
