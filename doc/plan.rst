@@ -360,12 +360,13 @@ happened before about t - 4 ns (lane read pointer register, two synchronizer
 stages, the count register and the target register). The last counted read
 therefore lies in [t - 6, t - 4) ns, and word T is read 2 x (12 + 1) = 26 ns
 after it, at t + 20 to t + 22 ns. The word is launched from the output
-register one lane cycle after its read, and reaches the pin about 0.5 ns later
-at SS (clock insertion, clock-to-output and wire). The latency is then
+register one lane cycle after its read, and reaches the pin about 0.2 ns later
+at SS (clock insertion, clock-to-output and wire; the plan allowed 0.5 ns). The
+latency is then
 
-    L in [2 ADMIT_WORDS - 1.5, 2 ADMIT_WORDS + 0.5) ns = [22.5, 24.5) ns,
+    L in [2 ADMIT_WORDS - 1.8, 2 ADMIT_WORDS + 0.2) ns = [22.2, 24.2) ns,
 
-which meets 25.0 ns with 0.5 ns to spare. The bench's latency runs measure the
+which meets 25.0 ns with 0.8 ns to spare. The bench's latency runs measure the
 launch time over random clock phases; adding the extracted pin delay gives the
 figure at the pin.
 
