@@ -1,0 +1,117 @@
+// Trial top with the two port copies of the block, as the host router places them.
+module txgb_pair (
+  // SHARED CLOCKS, RING AND TEST CONTROLS
+  input          core_clk,
+  input          ring_clk,
+  input          ring_rst_n,
+  input          ring_in,
+  input          ring_capture,
+  input          ring_shift,
+  input          ring_update,
+  output         ring_out,
+  input          scan_en,
+  input          test_mode,
+
+  // PORT 0
+  input          port0_core_rst_n,
+  input  [127:0] port0_tl_data,
+  input  [3:0]   port0_tl_ctrl,
+  input          port0_tl_valid,
+  output         port0_tl_credit,
+  input          port0_lane01_clk,
+  input          port0_lane01_rst_n,
+  input          port0_lane2_clk,
+  input          port0_lane2_rst_n,
+  output [79:0]  port0_lane0_data,
+  output         port0_lane0_fwd_clk,
+  output [79:0]  port0_lane1_data,
+  output         port0_lane1_fwd_clk,
+  output [63:0]  port0_lane2_data,
+  output         port0_lane2_fwd_clk,
+  input  [11:0]  port0_scan_in,
+  output [11:0]  port0_scan_out,
+
+  // PORT 1
+  input          port1_core_rst_n,
+  input  [127:0] port1_tl_data,
+  input  [3:0]   port1_tl_ctrl,
+  input          port1_tl_valid,
+  output         port1_tl_credit,
+  input          port1_lane01_clk,
+  input          port1_lane01_rst_n,
+  input          port1_lane2_clk,
+  input          port1_lane2_rst_n,
+  output [79:0]  port1_lane0_data,
+  output         port1_lane0_fwd_clk,
+  output [79:0]  port1_lane1_data,
+  output         port1_lane1_fwd_clk,
+  output [63:0]  port1_lane2_data,
+  output         port1_lane2_fwd_clk,
+  input  [11:0]  port1_scan_in,
+  output [11:0]  port1_scan_out
+);
+
+  // RING BETWEEN THE COPIES
+  wire ring_between;
+
+  txgb u_port0 (
+    .core_clk      (core_clk),
+    .core_rst_n    (port0_core_rst_n),
+    .tl_data       (port0_tl_data),
+    .tl_ctrl       (port0_tl_ctrl),
+    .tl_valid      (port0_tl_valid),
+    .tl_credit     (port0_tl_credit),
+    .lane01_clk    (port0_lane01_clk),
+    .lane01_rst_n  (port0_lane01_rst_n),
+    .lane2_clk     (port0_lane2_clk),
+    .lane2_rst_n   (port0_lane2_rst_n),
+    .lane0_data    (port0_lane0_data),
+    .lane0_fwd_clk (port0_lane0_fwd_clk),
+    .lane1_data    (port0_lane1_data),
+    .lane1_fwd_clk (port0_lane1_fwd_clk),
+    .lane2_data    (port0_lane2_data),
+    .lane2_fwd_clk (port0_lane2_fwd_clk),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in       (ring_in),
+    .ring_capture  (ring_capture),
+    .ring_shift    (ring_shift),
+    .ring_update   (ring_update),
+    .ring_out      (ring_between),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (port0_scan_in),
+    .scan_out      (port0_scan_out)
+  );
+
+  txgb u_port1 (
+    .core_clk      (core_clk),
+    .core_rst_n    (port1_core_rst_n),
+    .tl_data       (port1_tl_data),
+    .tl_ctrl       (port1_tl_ctrl),
+    .tl_valid      (port1_tl_valid),
+    .tl_credit     (port1_tl_credit),
+    .lane01_clk    (port1_lane01_clk),
+    .lane01_rst_n  (port1_lane01_rst_n),
+    .lane2_clk     (port1_lane2_clk),
+    .lane2_rst_n   (port1_lane2_rst_n),
+    .lane0_data    (port1_lane0_data),
+    .lane0_fwd_clk (port1_lane0_fwd_clk),
+    .lane1_data    (port1_lane1_data),
+    .lane1_fwd_clk (port1_lane1_fwd_clk),
+    .lane2_data    (port1_lane2_data),
+    .lane2_fwd_clk (port1_lane2_fwd_clk),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in       (ring_between),
+    .ring_capture  (ring_capture),
+    .ring_shift    (ring_shift),
+    .ring_update   (ring_update),
+    .ring_out      (ring_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (port1_scan_in),
+    .scan_out      (port1_scan_out)
+  );
+
+endmodule
