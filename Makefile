@@ -6,13 +6,14 @@ OPENROAD ?= openroad
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place picture floorplan-picture check check-place check-floorplan ci clean-layout FORCE \
-  model-check function early cts route eco gds final signoff
+  model-check function early cts route eco gds final signoff top-trial
 
 all: place
 
 include tools/tools.mk
 include tools/layout.mk
 include tools/handoff.mk
+include tools/trial.mk
 
 # TARGETS
 synth: $(NETLIST)
@@ -128,5 +129,56 @@ $(BUILD)/gds/txgb.gds: $(BUILD)/gds/txgb.sha256
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(BUILD)/eco/txgb_eco.def --top txgb --out $@ \
 	  > $(@D)/merge.log 2>&1 || { tail -30 $(@D)/merge.log; exit 1; }
 	tail -1 $(@D)/merge.log
+
+# TRIAL TOP
+# Two copies of the block at a top, built from the hand-off views, judged by the
+# kit's DRC deck on the merged GDS and by a route check against the abstract.
+# Both checks run whatever the other gives. Not part of ci.
+TRIAL_INPUTS := trial/setup.tcl trial/txgb_pair.v flow/lib/geometry.tcl tools/trial.mk $(TRIAL_LEF)
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+$(TRIAL_DIR)/floorplan/txgb_pair_floorplan.sha256: $(TRIAL_INPUTS) trial/floorplan.tcl FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(TRIAL_DIR)/pdn/txgb_pair_pdn.sha256: $(TRIAL_INPUTS) trial/pdn.tcl $(TRIAL_DIR)/floorplan/txgb_pair_floorplan.odb FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(TRIAL_DIR)/route/txgb_pair_routed.sha256: $(TRIAL_INPUTS) trial/route.tcl flow/lib/reports.tcl \
+    $(TRIAL_DIR)/pdn/txgb_pair_pdn.odb FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(TRIAL_DIR)/gds/txgb_pair.sha256: scripts/merge_gds.py $(TRIAL_DIR)/txgb_pair.def $(TRIAL_LEF) $(HANDOFF_DIR)/txgb.gds FORCE
+	$(call content_stamp,$(shell $(KLAYOUT_PYTHON) -c "import klayout.db; print(klayout.db.__version__)"))
+
+# The block's merged GDS stands in for the abstract, and the platform's cells come with it.
+$(TRIAL_DIR)/gds/txgb_pair.gds: $(TRIAL_DIR)/gds/txgb_pair.sha256
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(TRIAL_DIR)/txgb_pair.def --top txgb_pair --out $@ \
+	  --lef $(TRIAL_LEF) --gds $(HANDOFF_DIR)/txgb.gds > $(@D)/merge.log 2>&1 || { tail -30 $(@D)/merge.log; exit 1; }
+	tail -1 $(@D)/merge.log
+
+$(TRIAL_DIR)/txgb_pair.png: $(TRIAL_DIR)/txgb_pair.def scripts/layout_picture.tcl $(TRIAL_LEF)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS=$(TRIAL_LEF) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(TRIAL_DIR)/picture.log 2>&1 \
+	  || { tail -30 $(TRIAL_DIR)/picture.log; exit 1; }
+	test -s $@
+
+top-trial: $(TRIAL_DIR)/txgb_pair.png
+	@rm -f $(TRIAL_DIR)/drc.txt $(TRIAL_DIR)/route_check.txt $(TRIAL_DIR)/summary.txt
+	@status=0; \
+	$(MAKE) --no-print-directory $(TRIAL_DIR)/gds/txgb_pair.gds && \
+	  $(KLAYOUT_PYTHON) scripts/check_top_drc.py --gds $(TRIAL_DIR)/gds/txgb_pair.gds --top txgb_pair --block txgb \
+	    --work $(TRIAL_DIR)/drc --report $(TRIAL_DIR)/drc.txt || status=1; \
+	python3 scripts/check_top_route.py --def $(TRIAL_DIR)/txgb_pair.def --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  --block-lef $(TRIAL_LEF) --router-report $(TRIAL_DIR)/route/txgb_pair_drc.rpt \
+	  --report $(TRIAL_DIR)/route_check.txt || status=1; \
+	for report in drc route_check; do \
+	  file=$(TRIAL_DIR)/$$report.txt; \
+	  if [ ! -s $$file ]; then line="FAIL no report"; \
+	  elif tail -1 $$file | grep -q '^PASS'; then line=PASS; \
+	  else line=$$(grep -m1 '^FAIL .' $$file || echo FAIL); fi; \
+	  printf '%-12s %s\n' $$report "$$line"; \
+	done > $(TRIAL_DIR)/summary.txt; \
+	cat $(TRIAL_DIR)/summary.txt; \
+	exit $$status
 
 include scripts/reports.mk

@@ -7,6 +7,11 @@ foreach flavour {R L SL} {
 foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
   read_lef $platform_dir/lef/$macro.lef
 }
+if {[info exists ::env(PICTURE_LEFS)]} {
+  foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins without the power grid

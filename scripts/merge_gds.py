@@ -27,10 +27,15 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--black-boxes", default=r"fakeregfile_.*",
                         help="cells that may stay empty, as a regular expression")
+    parser.add_argument("--lef", action="append", default=[], help="a further LEF, such as a block's abstract")
+    parser.add_argument("--gds", action="append", default=[],
+                        help="the cells' layouts in place of the platform's, such as a block's merged GDS")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
     lefs, cell_gds = platform_files(platform)
+    lefs += [os.path.abspath(path) for path in args.lef]
+    cell_gds = args.gds or cell_gds
     for path in [args.def_file] + lefs + cell_gds:
         if not os.path.isfile(path):
             sys.exit(f"missing input {path}")
