@@ -46,11 +46,50 @@ HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/,txgb.lef txgb.v txgb_physica
 
 $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_RUN_DIR)/inputs.sha256 flow/handoff.tcl
 	$(call handoff_step,$(HANDOFF_LAYOUT) flow/handoff.tcl,$(HANDOFF_RUN_DIR)/views.log)
-	awk '/^  PIN (VDD|VSS)$$/ {pin = $$2} /^  END (VDD|VSS)$$/ {pin = ""} \
-	  pin != "" && /LAYER M9 / && !(pin in supply) {supply[pin] = 1; pins++} \
-	  /^  OBS/ {obstructions = 1} obstructions && /LAYER M[1-7] / && !($$2 in closed) {closed[$$2] = 1; layers++} \
-	  END {if (pins != 2 || layers != 7) {print "the abstract lacks M9 supply pins or M1 to M7 obstructions"; exit 1} \
-	  print "abstract: VDD and VSS pins on M9, obstructions on M1 to M7"}' $(HANDOFF_DIR)/txgb.lef
+	@awk '/^  SIZE / {width = $$2; height = $$4} \
+	  /^  PIN / {pin = $$2} \
+	  /^  END / && $$2 == pin {pin = ""} \
+	  pin != "" && /^ +LAYER / {layer = $$2} \
+	  pin ~ /^(VDD|VSS)$$/ && layer == "M9" {supply[pin] = 1} \
+	  pin != "" && pin !~ /^(VDD|VSS)$$/ && /^ +RECT / {pins++; name[pins] = pin; on[pins] = layer; \
+	    x0[pins] = $$2; y0[pins] = $$3; x1[pins] = $$4; y1[pins] = $$5} \
+	  /^  OBS/ {obstructions = 1} \
+	  /^  END$$/ {obstructions = 0} \
+	  obstructions && /^ +LAYER / {layer = $$2} \
+	  obstructions && layer ~ /^M[1-7]$$/ && /^ +RECT / {n = ++closed[layer]; \
+	    a[layer, n] = $$2; b[layer, n] = $$3; c[layer, n] = $$4; d[layer, n] = $$5} \
+	  END { \
+	    if (!("VDD" in supply) || !("VSS" in supply)) fail = fail "; no VDD and VSS pins on M9"; \
+	    for (level = 1; level <= 7; level++) { \
+	      layer = "M" level; free[layer] = width * height; \
+	      if (!closed[layer]) fail = fail "; no obstruction on " layer; \
+	      for (i = 1; i <= closed[layer]; i++) { \
+	        free[layer] -= (c[layer, i] - a[layer, i]) * (d[layer, i] - b[layer, i]); \
+	        for (j = 1; j < i; j++) \
+	          if (a[layer, i] < c[layer, j] && a[layer, j] < c[layer, i] && b[layer, i] < d[layer, j] && b[layer, j] < d[layer, i]) \
+	            fail = fail "; obstructions on " layer " overlap"; \
+	      } \
+	    } \
+	    for (p = 1; p <= pins; p++) { \
+	      across = (x0[p] == 0 || x1[p] == width) ? y1[p] - y0[p] : (y0[p] == 0 || y1[p] == height) ? x1[p] - x0[p] : -1; \
+	      if (across < 0) { fail = fail "; pin " name[p] " off the die edge"; continue; } \
+	      vertical = (x0[p] == 0 || x1[p] == width); \
+	      gx0 = x0[p] - !vertical * across; gx1 = x1[p] + !vertical * across; \
+	      gy0 = y0[p] - vertical * across; gy1 = y1[p] + vertical * across; \
+	      layer = on[p]; allowed[layer] += 5 * (x1[p] - x0[p]) * (y1[p] - y0[p]); \
+	      for (i = 1; i <= closed[layer]; i++) \
+	        if (a[layer, i] < gx1 && gx0 < c[layer, i] && b[layer, i] < gy1 && gy0 < d[layer, i]) { \
+	          if (++covered <= 3) fail = fail "; pin " name[p] " lies under an obstruction on " layer; \
+	          break; \
+	        } \
+	    } \
+	    if (covered > 3) fail = fail "; " covered - 3 " more pins under obstructions"; \
+	    for (level = 1; level <= 7; level++) \
+	      if (free["M" level] > allowed["M" level] + 1e-6) \
+	        fail = fail sprintf("; %.3f um2 of M%d open beyond the notches at the pins", free["M" level] - allowed["M" level], level); \
+	    if (fail != "") { print "abstract FAIL " substr(fail, 3); exit 1; } \
+	    printf "abstract: VDD and VSS pins on M9, %d signal pins free from the die edge on their layer within a pin width, M1 to M7 closed elsewhere\n", pins; \
+	  }' $(HANDOFF_DIR)/txgb.lef
 
 # CONSTRAINTS
 # Each mode is read on the layout at every corner, so that each port budget takes the register
