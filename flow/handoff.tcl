@@ -29,12 +29,14 @@ foreach corner {ss tt ff} {
 # ABSTRACT
 # M1 to M7 are closed over the whole block, so that the top routes no signal
 # through its wiring, except for one notch at each signal pin on the pin's own
-# layer. The notch runs from the die edge to the pin's inner end and one pitch
-# beyond the pin on either side along the edge, so that the top reaches the pin
-# from outside on that layer, as a macro's abstract leaves its pins free. M8
-# and M9 keep the shapes of the grid, and the top's grid meets the M9 supply
-# pins. The layout tool's writer closes a busy layer whole, pins included, so
-# its M1 to M7 obstructions are replaced in the written file.
+# layer. The notch runs from the die edge to the pin's inner end and, along the
+# edge, beyond the pin on either side by the layer's spacing to a wide shape,
+# since the router spaces its wires from an obstruction as from wide metal.
+# The top so reaches the pin from outside on that layer, as a macro's abstract
+# leaves its pins free. M8 and M9 keep the shapes of the grid, and the top's
+# grid meets the M9 supply pins. The layout tool's writer closes a busy layer
+# whole, pins included, so its M1 to M7 obstructions are replaced in the
+# written file.
 set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 set notches [dict create]
@@ -45,7 +47,7 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [[$box getTechLayer] getName]
-      set clearance [[$box getTechLayer] getPitch]
+      set clearance [[$box getTechLayer] getSpacing [$die dy]]
       if {[$box xMin] == [$die xMin]} {
         set notch [list [$die xMin] [expr {[$box yMin] - $clearance}] [$box xMax] [expr {[$box yMax] + $clearance}]]
       } elseif {[$box xMax] == [$die xMax]} {
