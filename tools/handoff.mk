@@ -76,7 +76,7 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_RUN_DIR)/inputs.sha256 flow/handoff.tcl
 	      vertical = (x0[p] == 0 || x1[p] == width); \
 	      gx0 = x0[p] - !vertical * across; gx1 = x1[p] + !vertical * across; \
 	      gy0 = y0[p] - vertical * across; gy1 = y1[p] + vertical * across; \
-	      layer = on[p]; allowed[layer] += 5 * (x1[p] - x0[p]) * (y1[p] - y0[p]); \
+	      layer = on[p]; allowed[layer] += (across + 0.2) * (x1[p] - x0[p]) * (y1[p] - y0[p]) / across; \
 	      for (i = 1; i <= closed[layer]; i++) \
 	        if (a[layer, i] < gx1 && gx0 < c[layer, i] && b[layer, i] < gy1 && gy0 < d[layer, i]) { \
 	          if (++covered <= 3) fail = fail "; pin " name[p] " lies under an obstruction on " layer; \
@@ -86,9 +86,9 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_RUN_DIR)/inputs.sha256 flow/handoff.tcl
 	    if (covered > 3) fail = fail "; " covered - 3 " more pins under obstructions"; \
 	    for (level = 1; level <= 7; level++) \
 	      if (free["M" level] > allowed["M" level] + 1e-6) \
-	        fail = fail sprintf("; %.3f um2 of M%d open beyond the notches at the pins", free["M" level] - allowed["M" level], level); \
+	        fail = fail sprintf("; %.3f um2 of M%d open beyond 0.1 um either side of the pins", free["M" level] - allowed["M" level], level); \
 	    if (fail != "") { print "abstract FAIL " substr(fail, 3); exit 1; } \
-	    printf "abstract: VDD and VSS pins on M9, %d signal pins free from the die edge on their layer within a pin width, M1 to M7 closed elsewhere\n", pins; \
+	    printf "abstract: VDD and VSS pins on M9, %d signal pins free from the die edge on their layer within a pin width, M1 to M7 closed beyond 0.1 um either side of them\n", pins; \
 	  }' $(HANDOFF_DIR)/txgb.lef
 
 # CONSTRAINTS
