@@ -380,7 +380,7 @@ Hand-off views
 view                                    one per                note
 ======================================  =====================  ==========================================
 merged GDS                                                     register files stay as references
-LEF abstract                                                   pins, obstructions, M9 supply pins
+LEF abstract                                                   pins, notched obstructions, M9 supply pins
 netlist with physical-only cells
 netlist without physical-only cells
 SPEF                                    corner (SS, TT, FF)
@@ -402,13 +402,74 @@ the top derates the instance's delays as it does any cell's. The model holds
 no path exceptions, so the top creates ``fwd0``, ``fwd1`` and ``fwd2`` on the
 forwarded clock pins and applies the lane windows itself. The three SPEF
 files hold one extraction, since ASAP7 has one set of extraction rules. In the
-LEF the M1 to M7 obstruction covers the whole block, the signal pins on M4
-and M5 included, and routing to them from a top has not been tried.
+LEF, M1 to M7 are closed over the whole block except for one notch at each
+signal pin on its own layer (M4 at the west and east edges, M5 at the north
+and south edges). A notch runs from the die edge to the pin's inner end and
+72 nm beyond the pin on either side along the edge, which is the router's
+spacing from wide metal on M4 and M5. A top reaches each pin from outside
+on that layer and never over the block. M8 and M9 keep the grid's shapes.
 
 ``make check-model`` compares a ``tl_data`` setup, the ``tl_credit``
 clock-to-output and a lane 0 bit with its forwarded clock in the SS and FF
 models against flat timing of the routed block, and fails beyond 5 ps. In r08
 they agreed within 2.1 ps.
+
+Trial top
+---------
+
+``make top-trial`` builds the first integration trial, ``txgb_pair`` with
+two copies u_port0 and u_port1, from the hand-off views alone: the LEF
+abstract for place and route and the merged GDS for the final layout. It
+runs in ``build/trial`` and is not part of ``make ci``. The routed DEF and
+its SPEF are ``build/trial/txgb_pair.def`` and ``build/trial/txgb_pair.spef``.
+
+u_port1 stands at the south margin in R0 and u_port0 above a channel,
+mirrored about x (MX), so that the north-edge ring pins of both copies face
+the channel. The ring from u_port0 to u_port1, the ring controls and
+``ring_clk`` then stay in the channel. Only ``scan_en`` and ``test_mode``,
+held static in each mode, go round a copy. A mirror about y is ruled out,
+because the west edges must face the transport layer and the east edges the
+PHYs. Each port that meets one copy at a pin facing the die edge stands
+opposite that pin on its layer, and the ten shared or channel-facing ports
+stand on the west edge at the channel.
+
+=================================  ==============================================
+item                               trial (r12c)
+=================================  ==============================================
+die                                191.16 x 201.96 um
+copies                             u_port1 at (10.80, 10.80) R0, u_port0 at
+                                   (10.80, 106.38) MX
+margins, channel                   10.8 um (one M9 pitch)
+grid                               M8 and M9, 1.6 um straps at 10.8 um, V8 at
+                                   0.114 um cut pitch
+supply joins                       one M9 box over each copy supply pin, 62
+routing                            M2 to M7, 10,214 um, 25 vias
+router violations                  0
+unreached pins, opens, shorts      0 of 1,590 pins, 0, 0
+DRC beyond the classes set aside   none
+=================================  ==============================================
+
+The grid generator keeps the top's straps off a block and ends them short of
+its M9 pins. The trial therefore covers each copy supply pin with a box of
+its net over the copy's full height, which laps onto the top's straps in the
+margins and the channel. The top's M9 straps stand at the copies' pitch and
+offset for that reason (VDD at 5.4 um and VSS at 8.6 um from a copy's west
+edge, every 10.8 um).
+
+The trial showed the abstract of release 1.0 wrong. Its router reached
+every pin, but only by running each of the 800 pin landings 24 nm into the
+obstruction that covered the pin, which the abstract forbids and the route
+check counts. A first notch of one track pitch left 1,601 spacing violations,
+because the router spaces its wires from an obstruction as from wide metal.
+The notches above route with no violation, and the wiring is the same as
+with the old abstract. Only the LEF changed among the views. The run record
+r12 has the three runs.
+
+The route check reads the routed DEF against the abstract and the router's
+own report. The DRC deck of the platform runs on the merged GDS, restricted
+to the top's own shapes, the copies' shapes within 1.0 um of their edges and
+M8, V8 and M9 over the whole die. The copies' interiors are the released
+block and are left to its own sign-off.
 
 Known weaknesses
 ----------------

@@ -99,3 +99,30 @@ forwarded-clock windows are not meaningful (see the records).
      - 0 over real tracks
      - 0
      - 13,295 core, 5,685 cells
+   * - r12a
+     - ``0ca1b0b``, release 1.0 abstract
+     - trial top routed; route check FAIL, 800 pin wires into the abstract's obstruction
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - router 0; deck: no class beyond those set aside
+     - 191.16 x 201.96 die
+   * - r12b
+     - ``96bfb57``
+     - trial top, 48 nm pin notches; route FAIL, 1,601 router violations
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - router 1,601
+     - 191.16 x 201.96 die
+   * - r12c
+     - ``a7594f0``
+     - trial top, 72 nm pin notches; DRC and route check PASS
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - router 0; deck: no class beyond those set aside
+     - 191.16 x 201.96 die
