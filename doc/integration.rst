@@ -407,7 +407,9 @@ signal pin on its own layer (M4 at the west and east edges, M5 at the north
 and south edges). A notch runs from the die edge to the pin's inner end and
 72 nm beyond the pin on either side along the edge, which is the router's
 spacing from wide metal on M4 and M5. A top reaches each pin from outside
-on that layer and never over the block. M8 and M9 keep the grid's shapes.
+on that layer and never over the block. M8 keeps the grid's shapes as an
+obstruction. M9 holds only the ``VDD`` and ``VSS`` pins and has no
+obstruction, so that a top's M9 meets the pins directly.
 
 ``make check-model`` compares a ``tl_data`` setup, the ``tl_credit``
 clock-to-output and a lane 0 bit with its forwarded clock in the SS and FF

@@ -179,6 +179,47 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     }
   }
 }
+# M9 holds the supply pins and nothing else, and the writer's obstruction there
+# would cover them. It is left out, after a check that every M9 shape of the
+# grid lies inside a pin.
+set m9 [$tech findLayer M9]
+set m9_pins {}
+set m9_shapes 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m9} {
+        lappend m9_pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $m9} {
+        continue
+      }
+      incr m9_shapes
+      set inside 0
+      foreach pin $m9_pins {
+        lassign $pin px0 py0 px1 py1
+        if {[$sbox xMin] >= $px0 && [$sbox yMin] >= $py0 && [$sbox xMax] <= $px1 && [$sbox yMax] <= $py1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        error "M9 shape of [$net getName] at [$sbox xMin] [$sbox yMin] lies outside the supply pins"
+      }
+    }
+  }
+}
+if {$m9_shapes == 0 || [llength $m9_pins] == 0} {
+  error "no M9 grid shapes or M9 pins to check"
+}
+set dropped {M9}
+
 write_abstract_lef $handoff_dir/txgb.lef
 
 set channel [open $handoff_dir/txgb.lef]
@@ -192,7 +233,7 @@ foreach line $lines {
     set obstructions 0
   }
   if {$obstructions && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
-    set skip [dict exists $closed $layer]
+    set skip [expr {[dict exists $closed $layer] || $layer in $dropped}]
   } elseif {![regexp {^\s+RECT } $line]} {
     set skip 0
   }
