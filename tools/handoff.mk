@@ -51,15 +51,19 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_RUN_DIR)/inputs.sha256 flow/handoff.tcl
 	  /^  END / && $$2 == pin {pin = ""} \
 	  pin != "" && /^ +LAYER / {layer = $$2} \
 	  pin ~ /^(VDD|VSS)$$/ && layer == "M9" {supply[pin] = 1} \
+	  pin ~ /^(VDD|VSS)$$/ && layer == "M9" && /^ +RECT / {rails++; r0[rails] = $$2; r1[rails] = $$3; r2[rails] = $$4; r3[rails] = $$5} \
 	  pin != "" && pin !~ /^(VDD|VSS)$$/ && /^ +RECT / {pins++; name[pins] = pin; on[pins] = layer; \
 	    x0[pins] = $$2; y0[pins] = $$3; x1[pins] = $$4; y1[pins] = $$5} \
 	  /^  OBS/ {obstructions = 1} \
 	  /^  END$$/ {obstructions = 0} \
 	  obstructions && /^ +LAYER / {layer = $$2} \
+	  obstructions && layer == "M9" && /^ +RECT / {for (i = 1; i <= rails; i++) \
+	    if ($$2 < r2[i] && r0[i] < $$4 && $$3 < r3[i] && r1[i] < $$5) {over_rails++; break}} \
 	  obstructions && layer ~ /^M[1-7]$$/ && /^ +RECT / {n = ++closed[layer]; \
 	    a[layer, n] = $$2; b[layer, n] = $$3; c[layer, n] = $$4; d[layer, n] = $$5} \
 	  END { \
 	    if (!("VDD" in supply) || !("VSS" in supply)) fail = fail "; no VDD and VSS pins on M9"; \
+	    if (over_rails) fail = fail "; " over_rails " M9 obstructions cover supply pins"; \
 	    for (level = 1; level <= 7; level++) { \
 	      layer = "M" level; free[layer] = width * height; \
 	      if (!closed[layer]) fail = fail "; no obstruction on " layer; \
@@ -88,7 +92,7 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_RUN_DIR)/inputs.sha256 flow/handoff.tcl
 	      if (free["M" level] > allowed["M" level] + 1e-6) \
 	        fail = fail sprintf("; %.3f um2 of M%d open beyond 0.1 um either side of the pins", free["M" level] - allowed["M" level], level); \
 	    if (fail != "") { print "abstract FAIL " substr(fail, 3); exit 1; } \
-	    printf "abstract: VDD and VSS pins on M9, %d signal pins free from the die edge on their layer within a pin width, M1 to M7 closed beyond 0.1 um either side of them\n", pins; \
+	    printf "abstract: VDD and VSS pins on M9 and free, %d signal pins free from the die edge on their layer within a pin width, M1 to M7 closed beyond 0.1 um either side of them\n", pins; \
 	  }' $(HANDOFF_DIR)/txgb.lef
 
 # CONSTRAINTS
