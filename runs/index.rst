@@ -126,3 +126,12 @@ forwarded-clock windows are not meaningful (see the records).
      - 0
      - router 0; deck: no class beyond those set aside
      - 191.16 x 201.96 die
+   * - r12d
+     - ``de383c2``
+     - trial top, no M9 obstruction over the supply pins; DRC and route check PASS
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - router 0; deck: no class beyond those set aside
+     - 191.16 x 201.96 die

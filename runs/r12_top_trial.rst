@@ -139,6 +139,28 @@ margins and the channel.
    rule V5.M6.AUX.2 80 set aside first at (10.08,9.344;10.104,9.376)
    markers_judged 80 beyond_set_aside 0
 
+r12d: no M9 obstruction over the supply pins
+--------------------------------------------
+
+The abstract of r12c still carried the writer's M9 obstruction, and every one
+of its 16 rectangles covered a ``VDD`` and a ``VSS`` pin. The trial joined the
+pins anyway, since its M9 boxes overlap both, but an obstruction over a pin
+tells a top that the pin cannot be reached. M9 holds the supply pins and
+nothing else, so the hand-off now leaves the M9 obstruction out after
+checking that every M9 shape of the grid lies inside a pin (commit
+``02528de``), and the abstract's check fails on an M9 obstruction over a
+supply pin (``de383c2``). On the r12c abstract it reads::
+
+   abstract FAIL 16 M9 obstructions cover supply pins
+
+``make handoff``, ``make top-trial`` and ``make check-model`` were run again at
+``de383c2``. The routing and the DRC markers are those of r12c, and the model
+agrees with flat timing within 1.7 ps at FF and the same 2.1 ps at SS::
+
+   abstract: VDD and VSS pins on M9 and free, 400 signal pins free from the die edge on their layer ...
+   drc          PASS
+   route_check  PASS
+
 Before and after
 ----------------
 
