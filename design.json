@@ -91,7 +91,9 @@
       "+test=ppm",
       "+test=stop",
       "+test=ring",
-      "+test=fill"
+      "+test=fill",
+      "+test=handshake",
+      "+test=drift"
     ]
   },
   "spec": "doc/plan.rst",
