@@ -323,6 +323,11 @@ request and acknowledge handshake. The core's copy changes only when a
 handshake completes. The core also requests a copy when ``core_rst_n``
 releases.
 
+Both handshakes are four-phase. Each side holds its request or acknowledge
+until it has seen the other side answer, so they work at any ratio of
+``core_clk`` to ``ring_clk``, and a transfer that is under way while either
+clock stands completes once that clock runs again.
+
 .. list-table::
    :header-rows: 1
 
@@ -337,6 +342,11 @@ releases.
    * - ``core_rst_n`` releases
      - the core asks for a copy, and the ring sends the update register as it
        then stands, within about 10 ring cycles
+   * - an update while ``core_clk`` is stopped or slower than ``ring_clk``
+     - the ring holds its request until the core acknowledges it, so the
+       copy completes once ``core_clk`` runs, however long it stood. If the
+       clock stopped inside a handshake, that handshake completes first and
+       the next one carries the new value.
    * - ``ring_rst_n`` alone
      - no handshake starts, and the core keeps its copy. A capture then
        shows the update register's reset values in bits 24:0 and the core's
@@ -347,6 +357,12 @@ releases.
      - the core publishes a new snapshot as soon as the previous handshake
        ends, about every eight ring cycles, so a capture shows counters up to
        about 1 us old
+   * - ``ring_clk`` stopped while the core requests a status copy
+     - the core holds its request, and the snapshot it carries, until the ring
+       acknowledges it after ``ring_clk`` runs again. No newer snapshot is
+       loaded before that handshake ends, so a capture on one of the first
+       four ``ring_clk`` edges after the clock runs again shows counters taken
+       no later than a few core cycles after it stopped.
 
 FIFO entries
 ~~~~~~~~~~~~

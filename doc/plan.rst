@@ -571,6 +571,14 @@ The core publishes a status snapshot and the applied configuration to the ring
 domain through a second handshake, which repeats continuously. Capture loads
 the last snapshot that arrived.
 
+Both handshakes are four-phase, so they hold at any ratio of ``core_clk`` to
+``ring_clk``. A configuration written while ``core_clk`` is stopped or slower
+than ``ring_clk`` reaches the core once ``core_clk`` runs, and a status copy
+that the core requests while ``ring_clk`` is stopped reaches the ring once
+``ring_clk`` runs again. A router can therefore configure a port whose
+``core_clk`` is gated, or whose PLL relocks without a core reset. The cases are
+listed in TXGB interface, section Handshakes.
+
 Sizing
 ------
 
