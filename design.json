@@ -82,7 +82,7 @@
     "plusargs": [
       "+test=cases",
       "+test=workload",
-      "+test=two_lane",
+      "+test=two_lane +then=drift",
       "+test=credit",
       "+test=latency",
       "+test=latency +seed=2",
@@ -90,10 +90,8 @@
       "+test=modes",
       "+test=ppm",
       "+test=stop",
-      "+test=ring",
-      "+test=fill",
-      "+test=handshake",
-      "+test=drift"
+      "+test=ring +then=handshake",
+      "+test=fill"
     ]
   },
   "spec": "doc/plan.rst",
