@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and
 had only the requirements and the plan. Each worked concrete cases through it.
 A second review of the plan added cases C1 to C3. Every finding below held for
 the plan, and the fix is in the specification. Case C4 was found later by a
-bench model of late synchronizer decisions, and cases T1 to T3 are gaps in the
+bench model of late synchronizer decisions, and cases T1 to T5 are gaps in the
 bench that surviving mutants showed, with no fault behind them. The last column names the
 testbench run or report that covers it.
 
@@ -121,7 +121,8 @@ testbench run or report that covers it.
        The link tracks the phase of the lane 0 reads and flags a read that
        is due but not yet seen, and the admission target adds it in.
      - latency check (``make check-latency``): latency runs built with late
-       decisions at seeds 1 to 3 in both modes, r05
+       decisions at seeds 1 to 3 in both modes, r05. Bench test ``drift``
+       (second test of run ``two_lane``) for a slow drift, r10
    * - T1
      - No run took the lane FIFOs away from the fill that pacing holds, so a
        fault in lane 1's written check or read pointer went unseen.
@@ -144,3 +145,22 @@ testbench run or report that covers it.
      - None needed in the design. The interface bounds the handshakes only
        from above, so a faster handshake stays legal.
      - bench run ``ring``
+   * - T4
+     - No run stopped ``core_clk`` or ``ring_clk``, or ran ``core_clk``
+       slower than ``ring_clk``, while a handshake was under way. A
+       configuration request that falls before its acknowledge, a load that
+       does not wait for the acknowledge to fall, and a status request that
+       drops early all went unseen.
+     - test gap
+     - None needed in the design. The specification states what each
+       handshake promises with either clock stopped or slow, including when
+       a capture after a ``ring_clk`` stop may first show a newer snapshot.
+     - bench test ``handshake``, the second test of run ``ring`` (r10)
+   * - T5
+     - No run drifted the lane clocks against ``core_clk``, so the read-phase
+       tracker's run of late sightings never reached its limit.
+     - test gap
+     - None needed in the design.
+     - bench test ``drift``, the second test of run ``two_lane``: lanes 100
+       ppm slow and fast, in both modes, with latency and data checked
+       throughout (r10)

@@ -99,6 +99,16 @@ forwarded-clock windows are not meaningful (see the records).
      - 0 over real tracks
      - 0
      - 13,295 core, 5,685 cells
+   * - r10
+     - ``dc94ab7``, bench ``9a4dd8a``
+     - bench, handshake and drift tests; scratch mutants 3, 91, 102 and 109
+       caught; sign-off's draw not run
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not laid out
    * - r12a
      - ``0ca1b0b``, release 1.0 abstract
      - trial top routed; route check FAIL, 800 pin wires into the abstract's obstruction
