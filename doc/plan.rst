@@ -211,8 +211,11 @@ Clocks and resets
      -
      - generated from ``lane2_clk``
 
-The four source clocks are asynchronous to each other. Setup uncertainty is
-3% of each period and hold uncertainty 10 ps, in both modes.
+The four source clocks are asynchronous to each other. The PHY reference and
+the router PLL are independent, so the lane clocks also drift against
+``core_clk``. We design for up to 100 ppm between them, the offset of design
+review case R2. Setup uncertainty is 3% of each period and hold uncertainty
+10 ps, in both modes.
 
 Each domain has its own active-low reset port. It is asserted asynchronously
 and released through a two-stage reset synchronizer of its own domain. All
@@ -349,7 +352,10 @@ A sighting one cycle after the due cycle counts as late and leaves the phase
 alone. A sighting outside the phase with no read due moves the phase at once,
 and so do 32 late sightings in a row, which is how a slow drift between
 ``core_clk`` and ``lane01_clk`` shows. The sum ``rd0_count`` + ``rd0_early``
-then steps on the true phase whatever the synchronizer decides. Pacing keeps
+then steps on the true phase whatever the synchronizer decides. Under drift
+the kept phase lags the true one while the 32 late sightings build up, by the
+drift over 32 lane cycles, 6.4 ps at 100 ppm, and the sum steps on the true
+phase only to within that. Pacing keeps
 ``rd0_count`` itself, which can only open a word one cycle later.
 
 Latency and its spread
@@ -388,6 +394,13 @@ path from the lane register to the pin is one fixed delay per layout and
 corner and does not widen the spread, apart from the bit-to-bit offset of the
 lane 0 pins, a few picoseconds. The measured spread is given with each run
 record.
+
+The limit of one lane cycle is on the spread between runs, each at a fixed
+phase. Under drift the phase moves during a run, so one run's latencies sweep
+the whole range, and the tracker's lag (section Read phase) can carry a launch
+up to 6.4 ps past either end at 100 ppm. The bench's drift test measured
+launches from 21.997 to 24.008 ns, and a spread of 2.002 ns over the
+three-lane transfers of one run (r10).
 
 Pacing places word T within reach one or two cycles after the transfer reaches
 the framer: by then the count has moved on so that slots up to word T - 1 may
