@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it and
 had only the requirements and the plan. Each worked concrete cases through it.
 A second review of the plan added cases C1 to C3. Every finding below held for
 the plan, and the fix is in the specification. Case C4 was found later by a
-bench model of late synchronizer decisions, and cases T1 to T5 are gaps in the
+bench model of late synchronizer decisions, and cases T1 to T6 are gaps in the
 bench that surviving mutants showed, with no fault behind them. The last column names the
 testbench run or report that covers it.
 
@@ -164,3 +164,11 @@ testbench run or report that covers it.
      - bench test ``drift``, the second test of run ``two_lane``: lanes 100
        ppm slow and fast, in both modes, with latency and data checked
        throughout (r10)
+   * - T6
+     - No run ended streams in every phase of the lane words or stopped the
+       link while a lane reset restarted it, and the causes given for lane
+       1's surviving faults left out the drain tail.
+     - test gap
+     - None needed in the design. Lanes 0 and 1 always hold equal counts, so
+       lane 0's written flag masks lane 1's at the tail (r11).
+     - bench run ``stop`` (tail cases)

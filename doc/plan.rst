@@ -434,6 +434,11 @@ At a link start the framer fills the lanes with idle blocks until pacing stops
 it, and the run flags rise once lane 0 has ``START_WORDS`` = 6 words written.
 The FIFOs have 64 entries, so they never fill in normal operation.
 
+Lanes 0 and 1 write their words in the same core cycle and read them on the
+same lane clock edge, so their FIFOs always hold the same number of words, and
+no lane FIFO holds more than ``LEAD_WORDS`` + 1 words that its reader has not
+yet taken.
+
 Link control
 ------------
 

@@ -109,6 +109,15 @@ forwarded-clock windows are not meaningful (see the records).
      - not routed
      - not routed
      - not laid out
+   * - r11
+     - ``dc94ab7`` (RTL)
+     - bench, tail cases in run ``stop`` and probes of survivors 2, 20, 22 and 17; none caught, 2, 20 and 22 redundant
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not laid out
    * - r12a
      - ``0ca1b0b``, release 1.0 abstract
      - trial top routed; route check FAIL, 800 pin wires into the abstract's obstruction

@@ -66,6 +66,14 @@ mutant applied by hand, outside the repository.
        interface, section Handshakes, bounds the handshakes only from above
        (within about 10 ring cycles, about every eight ring cycles)
 
+Correction (r11): the causes given for 2, 20 and 22 are incomplete. Their
+mutated flags and pointer also differ at the drain tail, where every orderly
+stop takes lanes 0 and 1 to a check at 0 words ahead, and there lane 0's own
+flag or drain test, on pointers equal to lane 1's, masks them. Lanes 0 and 1
+always hold equal counts, so 2, 20 and 22 are redundant logic, and 22 and 17
+only delay the fall of the run flags, which no pin or ring field shows. The
+argument and the probes are in r11.
+
 Each new check was seen to fail once on a scratch RTL with one fault: a
 three-stage run synchronizer (the first launch after a resume comes late), a
 core that restarts when lane 0's read pointer stalls (a pause restarts the
