@@ -162,4 +162,20 @@ What was not run or not checked
   (the core's acknowledge from about 23 to 52 ns after the update edge). A
   faster or slower handshake would still pass, but could let mutant 91 through.
 
-Sign-off's draw on this bench: to be run.
+Sign-off's draw on the merged bench (commit ``0fce01f``, with the tail cases
+of r11 in run ``stop``; ``make function``, no seed given)::
+
+   PASS  bench        18 of 18 items passed, 61 s
+   PASS  coverage     3 of 3 items passed, 66 s
+   OPEN  mutants      1 of 2 items passed, 183 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+Mutant 3 is now caught. The draw names run ``stop``, with the tail cases of
+r11, as its first failing run, and we did not trace which of its checks
+fails. The scratch copy above shows that ``handshake`` catches it too. 91 and
+102 are caught by ``ring +then=handshake`` and 109 by ``two_lane
++then=drift``. The control draw
+passes at 19 of 20. Its last survivor, 97, clears the scrambler's seal flag
+only inside a core reset, where no output shows it. The draw over all
+modules stays open at 25 of 30 against 26, with survivors 2, 9, 17, 20 and
+22 (r11 and r06).

@@ -218,4 +218,15 @@ one-cycle disagreement between the pointers of lanes 0 and 1 rests on the
 FIFO target margin, not on a run. No run checks the cycle at which the run
 flags fall, because the specification does not fix it.
 
-Sign-off's draw on this bench: to be run
+Sign-off's draw on the merged bench (commit ``0fce01f``, with the tail cases
+of r11 in run ``stop``; ``make function``, no seed given)::
+
+   PASS  bench        18 of 18 items passed, 61 s
+   PASS  coverage     3 of 3 items passed, 66 s
+   OPEN  mutants      1 of 2 items passed, 183 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+Survivors 2, 17, 20 and 22 survived the draw, as the scratch copies
+predicted, and so did 9. Mutant 3 was caught (r10). The bar of 26 is missed
+by one, and the five survivors are redundant logic (2, 20, 22), a moment
+that no pin or ring field shows (17), or a read that no output uses (9).
