@@ -154,3 +154,12 @@ forwarded-clock windows are not meaningful (see the records).
      - 0
      - router 0; deck: no class beyond those set aside
      - 191.16 x 201.96 die
+   * - r13
+     - ``ed63de9``
+     - trial top timed at SS and FF, timing model against flat timing: FAIL on ``ring_capture`` and ``ring_shift``
+     - -0.6 (flat, lane 0 window at the top's pins, SS); model -17.6
+     - not read
+     - -11.1 (flat, ``ring_update`` at FF, routed top)
+     - not routed here
+     - not checked here
+     - trial top, two copies
