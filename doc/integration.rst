@@ -483,3 +483,67 @@ Known weaknesses
 * The router draws the lane clock nets at plain width, without the wide-wire
   rule set.
 * Every path through a register-file macro rests on its typical-only view.
+
+Top-level trial: timing
+-----------------------
+
+The trial top ``txgb_pair`` (``trial/txgb_pair.v``) holds two copies of the
+block, u_port0 and u_port1, with shared ``core_clk`` and ``ring_clk`` and the
+ring chained from u_port0 into u_port1. Its func constraints
+(``trial/txgb_pair_func.sdc``) give each port its own lane clocks
+(``port0_lane01_clk`` and so on) and forwarded clocks (``port0_fwd0`` to
+``port1_fwd2``), hold every lane bit within ±50 ps of its forwarded clock at
+the top's pins, and keep the block's uncertainties, derates, port drivers and
+loads. The link between the copies is a ``ring_clk`` path between registers
+and has no budget.
+
+The block's budgets count from the mean clock arrival at its registers, which
+a timing model does not show. The trial constraints add that arrival to each
+budget as a number per corner (``core_clk`` 234.7 ps at SS and 129.0 ps at
+FF, r13), and ``TRIAL_CORNER`` must name the corner before they are read. The
+top's own clock routes to the copies then count against the input hold
+budgets, which a top that balances its senders to the copies' clock pins
+would not see.
+
+``make -f trial/timing.mk top-trial-timing`` times the top at SS and FF with
+the open timer, flat and with the Liberty models, and compares every
+transport pin, the ring and every lane bit within 5 ps. It takes the top's
+SPEF from ``TRIAL_SPEF`` (default ``build/trial/txgb_pair.spef``) when it
+exists. Flat timing must read one SPEF that joins each copy's extraction to
+the top's wires (``scripts/stitch_spef.py``). A copy's SPEF read with
+``-path`` leaves every net that crosses a copy's edge partly annotated, so
+the shared clock drivers see the copies' pins without their wire.
+
+With the routed trial top, the model and flat timing agreed as below (r13,
+worst slack in ps, model / flat).
+
+=================================  ======================  ======================
+figure                             SS                      FF
+=================================  ======================  ======================
+transport inputs, setup / hold     330.6 / 330.7,          428.4 / 428.4,
+                                   34.5 / 34.4             6.3 / 6.4
+``tl_credit``, setup / hold        159.2 / 159.0,          317.8 / 318.0,
+                                   208.2 / 208.4           101.6 / 101.7
+u_port0 into u_port1, setup        9296.1 / 9296.4         9505.3 / 9505.2
+u_port0 into u_port1, hold         240.1 / 240.6           105.5 / 105.5
+``ring_capture`` hold              113.0 / 125.9           38.4 / 44.5
+lane 0 window, setup / hold        -17.6 / -0.6,           -8.7 / +0.8,
+                                   -13.6 / +3.5            +0.7 / +10.2
+lane 2 window, setup / hold        -4.5 / +2.6,            +0.3 / +4.2,
+                                   +8.5 / +15.3            +17.8 / +21.5
+=================================  ======================  ======================
+
+The integrator must know three things from the trial.
+
+* The lane windows cannot be judged on the timing model. Flat timing takes a
+  clock reconvergence credit on the lane clock tree that data and forwarded
+  clock share inside the copy, and a Liberty model cannot carry it between
+  two of its arcs. The model is 17 ps pessimistic on lanes 0 and 1 at SS
+  (10 ps at FF) and 7 ps on lane 2. Less that credit, model and flat agree
+  within 1.2 ps.
+* The model is 12.9 ps (SS) and 6.1 ps (FF) pessimistic on ``ring_capture``
+  hold, and 5.6 ps on ``ring_capture`` and ``ring_shift`` setup at SS. The
+  cause is open.
+* The top's routes from the copies' pins to its own cost the lanes 0 and 1
+  windows 0.9 ps at SS, and flat timing fails them by 0.6 ps at the top's
+  pins. The block sets no budget for these routes.
