@@ -102,8 +102,23 @@ is ``u_ring.shift_register[169]`` in each copy, with a hold constraint of
 ``ring_clk`` the slacks are +180.4 ps on the model and +195.6 ps flat, still
 15 ps apart, so the slew of the shared clock is not the cause. With the
 routed top, ``ring_capture`` and ``ring_shift`` setup are also 5.6 ps apart
-at SS. The cause was not found in this run. Every failing figure is
-pessimistic on the model.
+at SS. Every failing figure is pessimistic on the model.
+
+The difference lies in the model itself. The comparison of ``make
+check-model``, run by hand on the block alone with ``ring_capture`` added to
+its arcs, gives at SS::
+
+   ring_capture     hold    rise  early       -52.9      -61.6       +8.7
+   ring_capture     hold    fall  early       -40.3      -55.4      +15.1
+   ring_capture     setup   rise  late        331.2      327.2       +4.0
+
+The released check covers no ring input, so it passed. Flat timing of the
+block on the model's own constraints gives the same worst endpoint and hold
+slack with the crossing exceptions removed (which the layout tool's model
+writer warns that it leaves out) and with the case analysis removed, so
+neither explains it. At zero slews the model's hold table lies 5.8 ps
+(rise) and 12.3 ps (fall) above flat timing. No hand-off script was found at
+fault, and no view was changed. The cause is open.
 
 Figures
 -------
@@ -231,3 +246,5 @@ Not run or not checked
 * ``make handoff`` and ``make check-model`` were not rerun, because no
   hand-off script changed.
 * The cause of the ``ring_capture`` and ``ring_shift`` differences is open.
+  The ``make check-model`` arcs were extended only in a copy outside the
+  repository, and the block's check still covers no ring input.
