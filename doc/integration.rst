@@ -544,7 +544,10 @@ The integrator must know three things from the trial.
 * The model is 12.9 ps (SS) and 6.1 ps (FF) pessimistic on ``ring_capture``
   hold, and 5.6 ps on ``ring_capture`` and ``ring_shift`` setup at SS. The
   block alone shows the same against its flat timing (15.1 ps on the falling
-  hold at SS), so the model's tables carry it. The cause is open.
+  hold at SS). The model follows the layout tool's timer, which times the
+  falling A2 arc of one ``AO32x1_ASAP7_75t_R`` on that path at 28.9 ps where
+  the open timer takes 46.3 ps, because the two choose differently among the
+  cell's state-dependent arcs.
 * The top's routes from the copies' pins to its own cost the lanes 0 and 1
   windows 0.9 ps at SS, and flat timing fails them by 0.6 ps at the top's
   pins. The block sets no budget for these routes.

@@ -42,8 +42,8 @@ clock           SS (ps)     FF (ps)
 The session sets ``TRIAL_CORNER`` before it reads the constraints. The lane
 windows, uncertainties, derates, drivers and loads are those of the block.
 The block's crossing bounds are set on each copy where flat timing sees its
-cells. Every top port is timed but for the six clocks and the two test
-controls.
+cells. Every top port is timed but for the twelve clock pins (six source clocks
+and six forwarded clocks) and the two test controls.
 
 Finding 1: a copy's SPEF read with -path
 ----------------------------------------
@@ -112,13 +112,22 @@ its arcs, gives at SS::
    ring_capture     hold    fall  early       -40.3      -55.4      +15.1
    ring_capture     setup   rise  late        331.2      327.2       +4.0
 
-The released check covers no ring input, so it passed. Flat timing of the
-block on the model's own constraints gives the same worst endpoint and hold
-slack with the crossing exceptions removed (which the layout tool's model
-writer warns that it leaves out) and with the case analysis removed, so
-neither explains it. At zero slews the model's hold table lies 5.8 ps
-(rise) and 12.3 ps (fall) above flat timing. No hand-off script was found at
-fault, and no view was changed. The cause is open.
+The released check covers no ring input, so it passed. The model follows the
+layout tool's own timer, which writes it. On the block alone with the model's
+constraints and zero slews, the layout tool's timer gives ``ring_capture`` a
+hold constraint of -86.35 ps (rise) and -73.57 ps (fall), the model's table
+values exactly, where the open timer gives -92.15 and -85.82 ps. The two
+timers differ on one stage of the worst path to
+``u_ring.shift_register[25]``::
+
+   layout tool   _53634_/Y (AO32x1_ASAP7_75t_R)   A2 fall   28.90 ps
+   open timer    _53634_/Y (AO32x1_ASAP7_75t_R)   A2 fall   46.27 ps
+
+Every other stage agrees within 0.05 ps. ``AO32x1_ASAP7_75t_R`` has
+state-dependent arcs (``when``) beside a default arc, and the two timers
+choose among them differently. No hand-off script is at fault, and no view
+was changed. Crossing exceptions (which the model writer warns that it
+leaves out) and case analysis were ruled out on the way.
 
 Figures
 -------
@@ -245,6 +254,7 @@ Not run or not checked
   only.
 * ``make handoff`` and ``make check-model`` were not rerun, because no
   hand-off script changed.
-* The cause of the ``ring_capture`` and ``ring_shift`` differences is open.
-  The ``make check-model`` arcs were extended only in a copy outside the
-  repository, and the block's check still covers no ring input.
+* Which of the two timers takes the right ``AO32x1_ASAP7_75t_R`` arc was not
+  settled, and the ``ring_shift`` setup difference was not traced stage by
+  stage. The ``make check-model`` arcs were extended only in a copy outside
+  the repository, so the block's check still covers no ring input.
