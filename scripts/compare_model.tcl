@@ -19,6 +19,10 @@ set arcs {
   {tl_data[100]   core_clk   setup  core_clk}
   {tl_data[100]   core_clk   hold   core_clk}
   {tl_credit      core_clk   output core_clk}
+  {ring_capture   ring_clk   setup  ring_clk}
+  {ring_capture   ring_clk   hold   ring_clk}
+  {ring_shift     ring_clk   setup  ring_clk}
+  {ring_shift     ring_clk   hold   ring_clk}
   {lane0_data[40] lane01_clk output lane01_clk}
   {lane0_fwd_clk  lane01_clk clock  fwd0}
 }
@@ -231,11 +235,13 @@ link_design model_top
 
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name lane01_clk -period 2000 [get_ports lane01_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 create_generated_clock -name fwd0 -source [get_ports lane01_clk] -divide_by 1 [get_ports lane0_fwd_clk]
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell $driver -pin $driver_pin [all_inputs]
 set_load $load [all_outputs]
 set_input_delay 0 -clock core_clk [get_ports tl_data*]
+set_input_delay 0 -clock ring_clk [get_ports {ring_capture ring_shift}]
 set_output_delay 0 -clock core_clk [get_ports tl_credit]
 set_output_delay 0 -clock lane01_clk [get_ports lane0_data*]
 
