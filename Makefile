@@ -132,8 +132,9 @@ $(BUILD)/gds/txgb.gds: $(BUILD)/gds/txgb.sha256
 
 # TRIAL TOP
 # Two copies of the block at a top, built from the hand-off views, judged by the
-# kit's DRC deck on the merged GDS and by a route check against the abstract.
-# Both checks run whatever the other gives. Not part of ci.
+# kit's DRC deck on the merged GDS, by a route check against the abstract and by
+# the timing models against flat timing of the copies. Each check runs whatever
+# the others give. Not part of ci.
 TRIAL_INPUTS := trial/setup.tcl trial/txgb_pair.v flow/lib/geometry.tcl tools/trial.mk $(TRIAL_LEF)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
@@ -163,7 +164,7 @@ $(TRIAL_DIR)/txgb_pair.png: $(TRIAL_DIR)/txgb_pair.def scripts/layout_picture.tc
 	test -s $@
 
 top-trial: $(TRIAL_DIR)/txgb_pair.png
-	@rm -f $(TRIAL_DIR)/drc.txt $(TRIAL_DIR)/route_check.txt $(TRIAL_DIR)/summary.txt
+	@rm -f $(TRIAL_DIR)/drc.txt $(TRIAL_DIR)/route_check.txt $(TRIAL_DIR)/timing/top.txt $(TRIAL_DIR)/summary.txt
 	@status=0; \
 	$(MAKE) --no-print-directory $(TRIAL_DIR)/gds/txgb_pair.gds && \
 	  $(KLAYOUT_PYTHON) scripts/check_top_drc.py --gds $(TRIAL_DIR)/gds/txgb_pair.gds --top txgb_pair --block txgb \
@@ -171,7 +172,8 @@ top-trial: $(TRIAL_DIR)/txgb_pair.png
 	python3 scripts/check_top_route.py --def $(TRIAL_DIR)/txgb_pair.def --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	  --block-lef $(TRIAL_LEF) --router-report $(TRIAL_DIR)/route/txgb_pair_drc.rpt \
 	  --report $(TRIAL_DIR)/route_check.txt || status=1; \
-	for report in drc route_check; do \
+	$(MAKE) --no-print-directory top-trial-timing > $(TRIAL_DIR)/timing.log 2>&1 || status=1; \
+	for report in drc route_check timing/top; do \
 	  file=$(TRIAL_DIR)/$$report.txt; \
 	  if [ ! -s $$file ]; then line="FAIL no report"; \
 	  elif tail -1 $$file | grep -q '^PASS'; then line=PASS; \
@@ -181,4 +183,5 @@ top-trial: $(TRIAL_DIR)/txgb_pair.png
 	cat $(TRIAL_DIR)/summary.txt; \
 	exit $$status
 
+include trial/timing.mk
 include scripts/reports.mk
