@@ -411,10 +411,12 @@ on that layer and never over the block. M8 keeps the grid's shapes as an
 obstruction. M9 holds only the ``VDD`` and ``VSS`` pins and has no
 obstruction, so that a top's M9 meets the pins directly.
 
-``make check-model`` compares a ``tl_data`` setup, the ``tl_credit``
-clock-to-output and a lane 0 bit with its forwarded clock in the SS and FF
-models against flat timing of the routed block, and fails beyond 5 ps. In r08
-they agreed within 2.1 ps.
+``make check-model`` compares a ``tl_data`` setup and hold, the
+``tl_credit`` clock-to-output, ``ring_capture`` and ``ring_shift`` setup and
+hold, and a lane 0 bit with its forwarded clock in the SS and FF models
+against flat timing of the routed block, and fails beyond 5 ps. All but
+``ring_capture`` hold agree within 4.0 ps. That hold is 15.1 ps (SS) and
+9.5 ps (FF) apart, with the model on the safe side (r13).
 
 Trial top
 ---------
@@ -473,19 +475,8 @@ to the top's own shapes, the copies' shapes within 1.0 um of their edges and
 M8, V8 and M9 over the whole die. The copies' interiors are the released
 block and are left to its own sign-off.
 
-Known weaknesses
+Trial top timing
 ----------------
-
-* The lane 0 and 1 windows pass by about 1 ps at SS and FF (r08). A small
-  change in the block can fail them, and any rebuilt view must be checked
-  against them again.
-* The latency spread over clock phases is 1.996 ns against 2.0 ns (r08).
-* The router draws the lane clock nets at plain width, without the wide-wire
-  rule set.
-* Every path through a register-file macro rests on its typical-only view.
-
-Top-level trial: timing
------------------------
 
 The trial top ``txgb_pair`` (``trial/txgb_pair.v``) holds two copies of the
 block, u_port0 and u_port1, with shared ``core_clk`` and ``ring_clk`` and the
@@ -505,7 +496,7 @@ top's own clock routes to the copies then count against the input hold
 budgets, which a top that balances its senders to the copies' clock pins
 would not see.
 
-``make -f trial/timing.mk top-trial-timing`` times the top at SS and FF with
+``make top-trial`` then times the top at SS and FF with
 the open timer, flat and with the Liberty models, and compares every
 transport pin, the ring and every lane bit within 5 ps. It takes the top's
 SPEF from ``TRIAL_SPEF`` (default ``build/trial/txgb_pair.spef``) when it
@@ -551,3 +542,20 @@ The integrator must know three things from the trial.
 * The top's routes from the copies' pins to its own cost the lanes 0 and 1
   windows 0.9 ps at SS, and flat timing fails them by 0.6 ps at the top's
   pins. The block sets no budget for these routes.
+
+Known weaknesses
+----------------
+
+* The lane 0 and 1 windows pass by about 1 ps at SS and FF (r08). A small
+  change in the block can fail them, and any rebuilt view must be checked
+  against them again.
+* The latency spread over clock phases is 1.996 ns against 2.0 ns (r08).
+* The router draws the lane clock nets at plain width, without the wide-wire
+  rule set.
+* Every path through a register-file macro rests on its typical-only view.
+* The timing model is pessimistic on ``ring_capture`` hold by up to 15.1 ps
+  at SS, and cannot carry the lane clock's reconvergence credit, so the lane
+  windows must be judged with flat timing (r13).
+* The top's routes between the lane pins of a copy and the PHY add their own
+  skew between each data bit and its forwarded clock. In the trial they cost
+  0.9 ps at SS, more than the windows' margin (r13).

@@ -4,7 +4,7 @@ r13: timing of the trial top, timing model against flat timing
 The trial top ``txgb_pair`` holds two copies of the block, u_port0 and
 u_port1, with shared ``core_clk`` and ``ring_clk`` and the ring chained from
 u_port0 into u_port1. We timed it in func mode at SS and FF with
-``make -f trial/timing.mk top-trial-timing`` on the views of release 1.0
+``make top-trial-timing`` (now part of ``make top-trial``) on the views of release 1.0
 (``build/handoff``, unchanged), once without top parasitics and once with the
 routed top's SPEF from the trial layout. Each corner has two open timer
 sessions:
@@ -232,6 +232,33 @@ top's ``ring_clk`` route delays the copies' clocks, while the budget's
 reference stays the block's own mean arrival from its clock pin, so a sender
 without a tree balanced to the copies would see these figures.
 
+Model check and a model from the open timer
+-------------------------------------------
+
+``make check-model`` now compares ``ring_capture`` and ``ring_shift`` setup
+and hold too (commit ``0c7026c``). On the views of ``de383c2`` it fails at
+both corners on ``ring_capture`` hold, the model being the pessimistic side,
+and passes every other figure::
+
+   ring_capture     hold    fall  early       -40.3      -55.4      +15.1   (SS)
+   ring_capture     hold    fall  early        -9.2      -18.7       +9.5   (FF)
+   ring_shift       hold    fall  early         5.1        2.3       +2.9   (SS)
+
+We tried writing the SS model with the open timer's own model writer on the
+same layout and constraints, so that the model would follow the timer of
+flat timing. That model was 11 to 26 ps apart on every compared figure, gave
+no arc from ``lane01_clk`` to ``lane0_fwd_clk``, and the session stopped on an
+assertion in the path search after the model was written. It was not kept,
+and the views stay those of the layout tool. The difference on
+``ring_capture`` hold stays open, with the model on the safe side.
+
+``make top-trial`` runs this comparison after the DRC and route checks. At
+``0c7026c`` its summary reads::
+
+   drc          PASS
+   route_check  PASS
+   timing/top   FAIL ring top ring_capture->u_port0 setup: model 5268.8 ps, flat 5274.4 ps, -5.6 ps apart, ...
+
 Check seen to fail
 ------------------
 
@@ -252,9 +279,6 @@ Not run or not checked
 * A missing session, section or figure and an unconstrained port were not
   each provoked on their own. The bad model exercised the figure comparison
   only.
-* ``make handoff`` and ``make check-model`` were not rerun, because no
-  hand-off script changed.
 * Which of the two timers takes the right ``AO32x1_ASAP7_75t_R`` arc was not
-  settled, and the ``ring_shift`` setup difference was not traced stage by
-  stage. The ``make check-model`` arcs were extended only in a copy outside
-  the repository, so the block's check still covers no ring input.
+  settled, and the ``ring_shift`` setup difference at the top was not traced
+  stage by stage.
