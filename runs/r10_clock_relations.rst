@@ -99,11 +99,12 @@ for each run. Sign-off's own harness
      -
      - 5.6 s (sign-off harness), 6.2 s (``make sim-verilator``)
 
-Poppy ran all twelve runs in 9.9 s, compiling each run.
+The team simulator ran all twelve runs in 9.9 s, compiling each run.
 
 Each survivor was applied by hand to a scratch copy of the RTL outside the
 repository, and both new runs were built on it in Verilator. The four runs
-were also repeated in Poppy on the standalone tests, with the same failures.
+were also repeated in the team simulator on the standalone tests, with the
+same failures.
 
 .. list-table::
    :header-rows: 1

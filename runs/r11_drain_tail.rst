@@ -36,7 +36,7 @@ equal pointers, and the lane output drives a word only when both say
   takes one from ``read_past2`` when the pointer is even, so "lane 2 drained"
   comes one lane 2 cycle later.
 
-The issue is right that the tail reaches the mutated flags. A lane reads the
+The tail does reach the mutated flags. A lane reads the
 first unwritten entry, sees ``written_ahead`` 0, drives a zero word and
 freezes. With mutant 2 or 20 lane 1's flag says "written" there, and only
 lane 0's flag, which is false on the same pointers, keeps the word off the
