@@ -163,3 +163,12 @@ forwarded-clock windows are not meaningful (see the records).
      - not routed here
      - not checked here
      - trial top, two copies
+   * - r14
+     - ``128c15d``
+     - release 1.1 from a clean checkout: make signoff OPEN, release FAIL on mutants (25 of 30); check-model and the trial's timing FAIL on ``ring_capture``
+     - +48.7 (sign-off, func SS); lane windows +1.16
+     - 0
+     - +8.5 (FF); lane windows +1.02
+     - 0 over real tracks
+     - 0
+     - 13,295 core, 5,685 cells
