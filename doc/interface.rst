@@ -311,9 +311,44 @@ contents and load the snapshot.
      - 0
      - underruns and overflows that restarted the link
 
-The counters wrap. They and the applied fields are reset by ``core_rst_n``,
-and the ring's copies of them by ``ring_rst_n``. Only ``ring_rst_n`` resets
-the update register.
+The counters wrap, but for ``credit_errors`` from release 1.2 on (below).
+They and the applied fields are reset by ``core_rst_n``, and the ring's copies
+of them by ``ring_rst_n``. Only ``ring_rst_n`` resets the update register.
+
+Credit errors in ECO 1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is release 1.1 with ECO 1, which changes ``credit_errors`` alone.
+In release 1.1 the count wraps. A sender that ignores its credits can have a
+transfer dropped in every ``core_clk`` cycle, so the count then wraps every
+65.5 us and can read zero after a storm of drops. From ECO 1 on, the count
+stops at ``16'hFFFF`` and holds there until ``core_rst_n``. The other counters
+wrap in both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.1
+     - release 1.2 (ECO 1)
+   * - a transfer dropped with ``credit_errors`` below ``16'hFFFF``
+     - grows by one
+     - grows by one
+   * - a transfer dropped with ``credit_errors`` at ``16'hFFFF``
+     - wraps to 0
+     - stays at ``16'hFFFF``
+   * - 65,534, 65,535 and 65,536 drops since ``core_rst_n``
+     - ``16'hFFFE``, ``16'hFFFF``, 0
+     - ``16'hFFFE``, ``16'hFFFF``, ``16'hFFFF``
+   * - ``core_rst_n``
+     - clears the count
+     - clears the count, which then grows from 0 again
+   * - ``ring_rst_n``
+     - clears the ring's copy, and the next snapshot carries the count
+     - same
+
+The field reaches the ring through the status snapshot, so a capture shows the
+count of the last snapshot that arrived (section Handshakes).
 
 Handshakes
 ~~~~~~~~~~

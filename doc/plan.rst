@@ -573,7 +573,10 @@ the banks. Entries are written and read in order.
 The core keeps one counter of credits owed to the sender. It is 256 when
 ``core_rst_n`` releases, grows by one for each entry read out, and falls by one
 for each ``tl_credit`` pulse, at most one a cycle. A transfer that arrives
-with all 256 entries taken is dropped and counted in ``credit_errors``.
+with all 256 entries taken is dropped and counted in ``credit_errors``. In
+release 1.1 that count wraps. ECO 1 (release 1.2) makes it stop at
+``16'hFFFF`` until ``core_rst_n``, as given in the TXGB interface, section
+Credit errors in ECO 1.
 
 Register ring
 -------------
@@ -631,6 +634,32 @@ RTL freeze
 The RTL was frozen at commit ``bb3a608``, together with the outline below.
 Every later change to ``rtl/`` needs a reason from a report, a review or a
 failing test, and its commit message names that reason.
+
+Changes after release
+~~~~~~~~~~~~~~~~~~~~~
+
+After release 1.1, ``rtl/`` and ``rtl/models`` are closed, and a change is
+made as an ECO on the released layout. The released RTL, constraints and
+layout scripts stay as they are, so that make still rebuilds the released
+database exactly. Each ECO has:
+
+* a patch in ``eco/`` with its RTL, model and testbench changes, which make
+  applies to a copy of the sources;
+* a scripted stage that edits the released routed database, adding cells in
+  free sites beside their loads, with every existing cell fixed, and
+  rerouting only the nets whose pins changed;
+* its own sign-off configuration, with the block's limits, a frozen table
+  against the released database and its own targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - change
+     - release
+   * - 1
+     - ``credit_errors`` stops at ``16'hFFFF`` until ``core_rst_n``
+     - 1.2
 
 Floorplan
 ---------
