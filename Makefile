@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/layout.mk
 include tools/handoff.mk
 include tools/trial.mk
+include eco/txgb_eco1.mk
 
 # TARGETS
 synth: $(NETLIST)
