@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tools/bench.sh poppy|verilator OUT_DIR
-# Runs every plusargs entry of the bench in design.json from the project root. A run passes
+# Runs every plusargs entry of the bench in design.json (or $DESIGN) from the project root. A run passes
 # when its last line is BENCH PASS and no line says BENCH FAIL.
 set -euo pipefail
 
@@ -10,8 +10,8 @@ mkdir -p "$out"
 
 # BENCH DESCRIPTION
 eval "$(python3 - <<'PY'
-import json, shlex
-design = json.load(open("design.json"))
+import json, os, shlex
+design = json.load(open(os.environ.get("DESIGN", "design.json")))
 bench = design["bench"]
 files = design["files"] + bench["files"]
 print("top=" + shlex.quote(bench["top"]))
