@@ -15,6 +15,7 @@ include tools/layout.mk
 include tools/handoff.mk
 include tools/trial.mk
 include eco/txgb_eco1.mk
+include tools/eco.mk
 
 # TARGETS
 synth: $(NETLIST)
@@ -52,11 +53,13 @@ early: $(BUILD)/place/txgb_placed.def
 
 # SIGN-OFF
 # Every result from the RTL to the GDS, the sign-off command, and the project's
-# own checks of what it does not measure. Both run whatever the other gives.
+# own checks of what it does not measure, for release 1.1 and then for its ECO.
+# Each runs whatever the others give.
 signoff: final
 	status=0; \
 	$(SIGNOFF) run signoff/txgb.toml || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	exit $$status
 
 clean-layout:

@@ -30,3 +30,54 @@ eco1-model: $(ECO1_SRC)/applied
 
 eco1-function: $(ECO1_SRC)/applied
 	$(SIGNOFF) run signoff/txgb_eco1.toml --only $(FUNCTION_CHECKS) --out $(ECO1_DIR)/signoff/function
+
+# GDS AND PICTURES
+$(ECO1_DIR)/gds/txgb.sha256: scripts/merge_gds.py $(ECO1_DIR)/eco/txgb_eco.def FORCE
+	$(call content_stamp,$(shell $(KLAYOUT_PYTHON) -c "import klayout.db; print(klayout.db.__version__)"))
+
+$(ECO1_DIR)/gds/txgb.gds: $(ECO1_DIR)/gds/txgb.sha256
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO1_DIR)/eco/txgb_eco.def --top txgb --out $@ \
+	  > $(@D)/merge.log 2>&1 || { tail -30 $(@D)/merge.log; exit 1; }
+	tail -1 $(@D)/merge.log
+
+$(ECO1_DIR)/eco/txgb_eco.png: $(ECO1_DIR)/eco/txgb_eco.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -30 $(@D)/picture.log; exit 1; }
+	test -s $@
+
+# CONES
+# The ECO's netlist against the patched synthesis, where nothing may differ, and
+# against the released synthesis, where the count alone must.
+ECO1_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+eco1-cones: $(ECO1_DIR)/eco/txgb_eco.v $(ECO1_DIR)/synth/txgb.v $(NETLIST)
+	python3 scripts/compare_cones.py --base $(ECO1_DIR)/eco/txgb_eco.v --patched $(ECO1_DIR)/synth/txgb.v \
+	  --liberty $(ECO1_LIBERTY) --ignore 'port scan_out*' --report $(ECO1_DIR)/cones/patched.txt > /dev/null \
+	  || { tail -5 $(ECO1_DIR)/cones/patched.txt; exit 1; }
+	python3 scripts/compare_cones.py --base $(ECO1_DIR)/eco/txgb_eco.v --patched $(NETLIST) \
+	  --liberty $(ECO1_LIBERTY) --ignore 'port scan_out*' --expect 'u_link.credit_errors*' \
+	  --report $(ECO1_DIR)/cones/released.txt > /dev/null || { tail -5 $(ECO1_DIR)/cones/released.txt; exit 1; }
+	grep -h "^changed" $(ECO1_DIR)/cones/patched.txt $(ECO1_DIR)/cones/released.txt
+
+# THE ECO'S LAYOUT
+eco1: $(ECO1_DIR)/eco/txgb_eco.odb $(ECO1_DIR)/gds/txgb.gds $(ECO1_DIR)/eco/txgb_eco.png
+
+# SIGN-OFF
+# The command on the ECO's configuration, and the project's own checks on the
+# ECO's layout and patched sources. The scan chains are the released ones, as the
+# ECO adds no flop.
+ECO1_REPORTS = $(MAKE) --no-print-directory BUILD=$(ECO1_DIR) SCAN_CHAINS=$(BUILD)/place/txgb_scan_chains.tsv
+
+signoff-eco1: eco1 eco1-cones
+	status=0; \
+	$(SIGNOFF) run signoff/txgb_eco1.toml || status=1; \
+	DESIGN=eco/txgb_eco1.json $(ECO1_REPORTS) reports || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+handoff-eco1: eco1
+	$(MAKE) --no-print-directory BUILD=$(ECO1_DIR) handoff
+
+check-model-eco1: handoff-eco1
+	$(MAKE) --no-print-directory BUILD=$(ECO1_DIR) check-model

@@ -42,7 +42,7 @@ def late_label(seed):
 
 # PREPARE
 def prepare(args):
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(Path(os.environ.get("DESIGN", "design.json")).read_text())
     bench = design["bench"]
     runs = [(run, None) for run in bench["plusargs"] if "+test=latency" in run.split()]
     if not runs:

@@ -18,7 +18,7 @@ def fail(message):
 
 
 def prepare(args):
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(Path(os.environ.get("DESIGN", "design.json")).read_text())
     substitutes = dict(pair.split("=", 1) for pair in args.substitute)
     sources = [substitutes.pop(name, name) for name in design["files"]]
     if substitutes:
