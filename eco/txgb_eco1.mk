@@ -64,20 +64,28 @@ eco1-cones: $(ECO1_DIR)/eco/txgb_eco.v $(ECO1_DIR)/synth/txgb.v $(NETLIST)
 eco1: $(ECO1_DIR)/eco/txgb_eco.odb $(ECO1_DIR)/gds/txgb.gds $(ECO1_DIR)/eco/txgb_eco.png
 
 # SIGN-OFF
-# The command on the ECO's configuration, and the project's own checks on the
-# ECO's layout and patched sources. The scan chains are the released ones, as the
+# The cone comparison, the command on the ECO's configuration, the project's own
+# checks on the ECO's layout and patched sources, and equivalence with both RTLs. The scan chains are the released ones, as the
 # ECO adds no flop.
-ECO1_REPORTS = $(MAKE) --no-print-directory BUILD=$(ECO1_DIR) SCAN_CHAINS=$(BUILD)/place/txgb_scan_chains.tsv
+ECO1_REPORTS = $(MAKE) --no-print-directory REPORT_DIR=$(ECO1_DIR)/reports FINAL_NETLIST=$(ECO1_DIR)/eco/txgb_eco.v \
+  FINAL_DEF=$(ECO1_DIR)/eco/txgb_eco.def FINAL_SPEF_SS=$(ECO1_DIR)/eco/txgb_eco_ss.spef \
+  FINAL_SPEF_FF=$(ECO1_DIR)/eco/txgb_eco_ff.spef
 
-signoff-eco1: eco1 eco1-cones
+signoff-eco1: eco1
 	status=0; \
+	$(MAKE) --no-print-directory eco1-cones || status=1; \
 	$(SIGNOFF) run signoff/txgb_eco1.toml || status=1; \
 	DESIGN=eco/txgb_eco1.json $(ECO1_REPORTS) reports || status=1; \
+	$(MAKE) --no-print-directory eco1-equiv || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
+# The released hand-off targets, pointed at the ECO's layout and folders.
+ECO1_HANDOFF = $(MAKE) --no-print-directory HANDOFF_DIR=$(ECO1_DIR)/handoff HANDOFF_LAYOUT_DIR=$(ECO1_DIR)/eco \
+  HANDOFF_GDS_SOURCE=$(ECO1_DIR)/gds/txgb.gds MODEL_REPORT_DIR=$(ECO1_DIR)/reports
+
 handoff-eco1: eco1
-	$(MAKE) --no-print-directory BUILD=$(ECO1_DIR) handoff
+	$(ECO1_HANDOFF) handoff
 
 check-model-eco1: handoff-eco1
-	$(MAKE) --no-print-directory BUILD=$(ECO1_DIR) check-model
+	$(ECO1_HANDOFF) check-model

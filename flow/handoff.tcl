@@ -3,7 +3,7 @@ set handoff_dir $::env(HANDOFF_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $handoff_dir
 
-read_db $build_dir/eco/txgb_eco.odb
+read_db [expr {[info exists ::env(HANDOFF_ODB)] ? $::env(HANDOFF_ODB) : "$build_dir/eco/txgb_eco.odb"}]
 set block [ord::get_db_block]
 
 # NETLISTS

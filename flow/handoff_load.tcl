@@ -23,7 +23,7 @@ foreach corner $corners {
 }
 
 # LAYOUT
-read_db $build_dir/eco/txgb_eco.odb
+read_db [expr {[info exists ::env(HANDOFF_ODB)] ? $::env(HANDOFF_ODB) : "$build_dir/eco/txgb_eco.odb"}]
 foreach corner $corners {
   read_spef -corner $corner $handoff_dir/txgb_$corner.spef
 }
