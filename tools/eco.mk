@@ -29,3 +29,26 @@ $(ECO1_LAYOUT)/txgb_eco.sha256: $(FLOW_INPUTS) eco/txgb_eco1.tcl $(BUILD)/eco/tx
 $(ECO1_RESULTS) &: $(ECO1_LAYOUT)/txgb_eco.sha256
 	ECO1_DIR=$(ECO1_LAYOUT) $(call layout_step,eco/txgb_eco1.tcl,$(ECO1_LAYOUT)/eco.log)
 	grep -E "^(placed|removed|rerouted|antenna|router_violations|runtime)" $(ECO1_LAYOUT)/txgb_eco.rpt | cut -c1-200
+
+# EQUIVALENCE
+# The ECO's netlist must be proved equal to the patched RTL. Against the released RTL the proof
+# must fail, and only on the bits of credit_errors.
+ECO1_EQ_DIR := $(ECO1_DIR)/eqcheck
+ECO1_EQ = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
+  EQ_NETLIST=$(ECO1_DIR)/eco/txgb_eco.v EQ_REMOVE=scan_out
+
+.PHONY: eco1-equiv
+
+eco1-equiv: $(ECO1_EQ_DIR)/patched.pass $(ECO1_EQ_DIR)/released.txt
+
+$(ECO1_EQ_DIR)/patched.pass: $(ECO1_DIR)/eco/txgb_eco.v $(ECO1_SYNTH_DIR)/txgb.v tools/equiv.sh
+	rm -f $@
+	$(ECO1_EQ) EQ_WORK=$(ECO1_EQ_DIR)/patched EQ_STAGES=$(ECO1_SYNTH_DIR)/stages tools/equiv.sh $(ECO1_RTL)
+	touch $@
+
+$(ECO1_EQ_DIR)/released.txt: $(ECO1_DIR)/eco/txgb_eco.v $(SYNTH_DIR)/txgb.v tools/equiv.sh tools/equiv_differs.py
+	rm -f $@
+	$(ECO1_EQ) EQ_WORK=$(ECO1_EQ_DIR)/released EQ_STAGES=$(SYNTH_DIR)/stages tools/equiv.sh $(TXGB_RTL) || true
+	python3 tools/equiv_differs.py $(ECO1_EQ_DIR)/released/report.json $(ECO1_EQ_DIR)/released/inputs/ref.v \
+	  'u_link.credit_errors' $@.new
+	mv $@.new $@

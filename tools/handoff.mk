@@ -5,7 +5,10 @@ OPENROAD ?= openroad
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_RUN_DIR := $(HANDOFF_DIR)/run
 HANDOFF_THREADS := 4
-HANDOFF_LAYOUT = BUILD_DIR=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit
+HANDOFF_LAYOUT_DIR ?= $(BUILD)/eco
+HANDOFF_GDS_SOURCE ?= $(BUILD)/gds/txgb.gds
+HANDOFF_LAYOUT = BUILD_DIR=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_LAYOUT_DIR)/txgb_eco.odb \
+  $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
@@ -24,8 +27,8 @@ endef
 # INPUTS
 # The final layout's files are summed here rather than named as prerequisites, so that a
 # hand-off never starts a layout stage. The stamp changes only with their content.
-HANDOFF_INPUTS = $(BUILD)/eco/txgb_eco.odb $(BUILD)/eco/txgb_eco.def $(BUILD)/eco/txgb_eco_ss.spef \
-  $(BUILD)/eco/txgb_eco_ff.spef $(BUILD)/gds/txgb.gds
+HANDOFF_INPUTS = $(HANDOFF_LAYOUT_DIR)/txgb_eco.odb $(HANDOFF_LAYOUT_DIR)/txgb_eco.def \
+  $(HANDOFF_LAYOUT_DIR)/txgb_eco_ss.spef $(HANDOFF_LAYOUT_DIR)/txgb_eco_ff.spef $(HANDOFF_GDS_SOURCE)
 
 $(HANDOFF_RUN_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
@@ -38,7 +41,7 @@ FORCE:
 # GDS
 # The register files have no GDS and stay references.
 $(HANDOFF_DIR)/txgb.gds: $(HANDOFF_RUN_DIR)/inputs.sha256
-	cp $(BUILD)/gds/txgb.gds $@
+	cp $(HANDOFF_GDS_SOURCE) $@
 
 # ABSTRACT, NETLISTS AND PARASITICS
 # ASAP7 has one set of extraction rules, so the SS, TT and FF files hold one extraction.
@@ -133,12 +136,12 @@ $(HANDOFF_DIR)/txgb_func_%.lib $(HANDOFF_DIR)/txgb_func_%_notes.txt: $(HANDOFF_M
 # verdict. Each run starts afresh, so that a model given on the command line is never judged
 # by an old report.
 STA ?= sta
-MODEL_REPORT_DIR := $(BUILD)/reports
+MODEL_REPORT_DIR ?= $(BUILD)/reports
 MODEL_SS ?= $(HANDOFF_DIR)/txgb_func_ss.lib
 MODEL_FF ?= $(HANDOFF_DIR)/txgb_func_ff.lib
-MODEL_DEF ?= $(BUILD)/eco/txgb_eco.def
-MODEL_SPEF_SS ?= $(BUILD)/eco/txgb_eco_ss.spef
-MODEL_SPEF_FF ?= $(BUILD)/eco/txgb_eco_ff.spef
+MODEL_DEF ?= $(HANDOFF_LAYOUT_DIR)/txgb_eco.def
+MODEL_SPEF_SS ?= $(HANDOFF_LAYOUT_DIR)/txgb_eco_ss.spef
+MODEL_SPEF_FF ?= $(HANDOFF_LAYOUT_DIR)/txgb_eco_ff.spef
 MODEL_SECONDS ?= 900
 MODEL_REPORTS := $(foreach corner,SS FF,$(MODEL_REPORT_DIR)/model_$(corner).txt)
 
