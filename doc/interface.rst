@@ -343,12 +343,19 @@ wrap in both releases.
    * - ``core_rst_n``
      - clears the count
      - clears the count, which then grows from 0 again
+   * - a capture while ``core_rst_n`` is asserted, and until the first
+       snapshot after it
+     - shows the count from before the reset
+     - same
    * - ``ring_rst_n``
      - clears the ring's copy, and the next snapshot carries the count
      - same
 
 The field reaches the ring through the status snapshot, so a capture shows the
-count of the last snapshot that arrived (section Handshakes).
+count of the last snapshot that arrived (section Handshakes). The snapshot
+register in the core has no reset, and the first snapshot after ``core_rst_n``
+is loaded once the reset wait of 48 core cycles has ended, so it reaches the
+ring about 52 core cycles plus three ring cycles after the reset ends.
 
 Handshakes
 ~~~~~~~~~~
@@ -383,9 +390,11 @@ clock stands completes once that clock runs again.
        clock stopped inside a handshake, that handshake completes first and
        the next one carries the new value.
    * - ``ring_rst_n`` alone
-     - no handshake starts, and the core keeps its copy. A capture then
-       shows the update register's reset values in bits 24:0 and the core's
-       copy and applied mode and seed in bits 49:25.
+     - no configuration handshake starts, and the core keeps its copy. A
+       capture then shows the update register's reset values in bits 24:0.
+       Bits 169:25 show their reset values until the next status snapshot
+       arrives, within about 10 ring cycles, and from then on the core's
+       applied mode and seed and its counters.
    * - a capture on the edge at which a new snapshot arrives
      - the capture loads the snapshot held before that edge
    * - snapshot age
@@ -398,6 +407,13 @@ clock stands completes once that clock runs again.
        loaded before that handshake ends, so a capture on one of the first
        four ``ring_clk`` edges after the clock runs again shows counters taken
        no later than a few core cycles after it stopped.
+   * - ``core_rst_n`` cuts a status handshake short
+     - the core takes the handshake as ended 48 core cycles after the reset
+       ends and then loads a new snapshot. That holds only while the ring
+       answers within that time, which needs ``ring_clk`` running at 38 MHz
+       or more. With ``ring_clk`` stopped or slower, the ring can take the
+       snapshot while it changes, and the first capture after the reset is
+       not valid. This is a limit of both releases.
 
 FIFO entries
 ~~~~~~~~~~~~
