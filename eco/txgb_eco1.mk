@@ -61,7 +61,7 @@ eco1-cones: $(ECO1_DIR)/eco/txgb_eco.v $(ECO1_DIR)/synth/txgb.v $(NETLIST)
 	grep -h "^changed" $(ECO1_DIR)/cones/patched.txt $(ECO1_DIR)/cones/released.txt
 
 # THE ECO'S LAYOUT
-eco1: $(ECO1_DIR)/eco/txgb_eco.odb $(ECO1_DIR)/gds/txgb.gds $(ECO1_DIR)/eco/txgb_eco.png
+eco1: $(ECO1_DIR)/eco/txgb_eco.odb $(ECO1_DIR)/gds/txgb.gds $(ECO1_DIR)/eco/txgb_eco.png $(ECO1_DIR)/eco/txgb_eco_area.png
 
 # SIGN-OFF
 # The cone comparison, the command on the ECO's configuration, the project's own
@@ -89,3 +89,9 @@ handoff-eco1: eco1
 
 check-model-eco1: handoff-eco1
 	$(ECO1_HANDOFF) check-model
+
+# The ECO's area before and after: new and rewired cells in red, the rerouted nets by layer.
+$(ECO1_DIR)/eco/txgb_eco_area.png: scripts/eco_picture.py $(BUILD)/eco/txgb_eco.def $(ECO1_DIR)/eco/txgb_eco.def
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py --before $(BUILD)/eco/txgb_eco.def --after $(ECO1_DIR)/eco/txgb_eco.def \
+	  --report $(ECO1_DIR)/eco/txgb_eco.rpt --window 132 58 160 68 \
+	  --cells 'u_ingress.credit_error$$_DFF_P_' 'u_link.credit_errors[15]$$_DFFE_PP_' --out $@ --pixels 1600
