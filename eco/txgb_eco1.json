@@ -83,7 +83,7 @@
       "+test=cases",
       "+test=workload",
       "+test=two_lane +then=drift",
-      "+test=credit",
+      "+test=credit +then=saturate",
       "+test=latency",
       "+test=latency +seed=2",
       "+test=resets",
