@@ -82,3 +82,8 @@ min = 0.278
 [[goal]]
 figure = "setup_slack_shift_FF_ns"
 min = 0.513
+
+# FAULTS
+[[fault]]
+patch = "tests/cases/eco1_counter_wraps.patch"
+fails = "bench:run/test=credit,then=saturate"
