@@ -172,3 +172,78 @@ testbench run or report that covers it.
      - None needed in the design. Lanes 0 and 1 always hold equal counts, so
        lane 0's written flag masks lane 1's at the tail (r11).
      - bench run ``stop`` (tail cases)
+
+ECO 1
+-----
+
+The change that makes ``credit_errors`` stop at ``16'hFFFF`` (TXGB
+specification, section Changes after release) was given, with the
+specification alone, to a reviewer who had no part in it, to read against the
+released RTL. The reviewer worked each case in a bench of their own, which
+passed the patched RTL over 77,505 drops and resets of every domain and failed
+the released RTL at the 65,536th drop. The RTL line was found correct. The
+findings below are in the specification or the ECO's bench, and E4 is a limit
+of both releases that ECO 1 does not change. E5 came from writing the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - No bench run made more than 65,535 drops, so the ECO's bench passed
+       the wrapping count of release 1.1 as well as the patched one, and its
+       final field check compared the count with the drops uncapped.
+     - serious
+     - Bench test ``saturate`` reads the count at 65,534, 65,535, 65,536 and
+       65,540 drops and after 3,000 more, through a ring reset, a drain and a
+       core reset, and the final check caps the count at ``16'hFFFF``.
+     - bench test ``saturate``, the second test of run ``credit``; sign-off's
+       fault ``eco1_counter_wraps``, where it fails on release 1.1's count
+   * - E2
+     - The interface did not say what a capture shows while ``core_rst_n`` is
+       asserted or before the first snapshot after it. With the count at
+       ``16'hFFFF``, a capture 8.5 ns after the release still reads
+       ``16'hFFFF`` while the core holds ``16'h003A``.
+     - minor
+     - Interface, section Credit errors in ECO 1: such a capture shows the
+       count from before the reset, until the first snapshot about 52 core
+       cycles plus three ring cycles after the reset ends.
+     - bench test ``saturate`` reads 0 one snapshot age after the reset. A
+       capture inside the stale window is not tested.
+   * - E3
+     - After ``ring_rst_n`` alone, the Handshakes table said that bits 49:25
+       show the core's copy at once. They show reset values until the next
+       snapshot, so a capture two ring cycles after the release reads 0 while
+       the core holds ``16'hFFFF``.
+     - minor
+     - Interface, section Handshakes: bits 169:25 read their reset values
+       until the next snapshot arrives, within about 10 ring cycles.
+     - bench test ``saturate`` reads ``16'hFFFF`` one snapshot age after a
+       ring reset. A capture inside the reset-value window is not tested.
+   * - E4
+     - A status handshake cut short by ``core_rst_n`` while ``ring_clk`` is
+       stopped, or slower than about 38 MHz, lets the ring take the snapshot
+       while the core loads a new one, because the core's 48-cycle reset wait
+       assumes that the ring has answered by then. Release 1.1 has the same
+       fault.
+     - minor
+     - None in ECO 1, which covers ``credit_errors`` alone. At the specified
+       100 MHz ``ring_clk`` the fault cannot occur. The interface states the
+       limit.
+       A later change could wait for the ring's acknowledge to fall before
+       the first load.
+     - not covered: no bench run stops ``ring_clk`` across ``core_rst_n``
+       with a status handshake under way (open)
+   * - E5
+     - The specification left it implied that a dropped transfer returns no
+       credit, and did not say that one snapshot takes all its fields on one
+       edge.
+     - minor
+     - Both stated in the interface.
+     - bench test ``saturate`` checks that no credit returns while transfers
+       are dropped and that the other counters stand still

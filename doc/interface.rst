@@ -201,7 +201,8 @@ third ``core_clk`` edge after ``core_rst_n`` rises.
 ``tl_credit`` is high for one cycle per credit returned. After reset the block
 owes 256 credits, and it owes one more for each entry that leaves the buffer.
 The sender starts with no credits after ``core_rst_n`` and may send one
-transfer per credit received.
+transfer per credit received. A dropped transfer takes no entry, so it returns
+no credit.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +305,8 @@ contents and load the snapshot.
      - ``credit_errors``
      - read
      - 0
-     - transfers dropped on a full buffer
+     - transfers dropped on a full buffer, wrapping in release 1.1 and
+       stopping at ``16'hFFFF`` from release 1.2 on
    * - 169:154
      - ``lane_underruns``
      - read
@@ -399,8 +401,9 @@ clock stands completes once that clock runs again.
      - the capture loads the snapshot held before that edge
    * - snapshot age
      - the core publishes a new snapshot as soon as the previous handshake
-       ends, about every eight ring cycles, so a capture shows counters up to
-       about 1 us old
+       ends, about every eight ring cycles at the 100 MHz ``ring_clk``, so a
+       capture shows counters well under 1 us old. Every field of one
+       snapshot is taken on the same ``core_clk`` edge.
    * - ``ring_clk`` stopped while the core requests a status copy
      - the core holds its request, and the snapshot it carries, until the ring
        acknowledges it after ``ring_clk`` runs again. No newer snapshot is
