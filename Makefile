@@ -34,13 +34,14 @@ handoff: $(HANDOFF_VIEWS)
 
 # CONTINUOUS INTEGRATION
 # The reference model against its cases, the bench on the RTL, the flow through
-# global placement with its checks, equivalence of the placed netlist, and the
-# early sign-off of the placed layout. Each sign-off run has its own folder,
+# global placement with its checks, equivalence of the placed netlist, the
+# early sign-off of the placed layout, and ECO 1's model and bench on its
+# patched sources. Each sign-off run has its own folder,
 # because a run empties it.
 SIGNOFF ?= signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: model-check function place check equiv-placed early
+ci: model-check function place check equiv-placed early eco1-model eco1-function
 
 model-check:
 	python3 model/check_model.py
