@@ -18,3 +18,22 @@ txgb,setup_slack_ns,0.001031
 txgb,synth_cells,31882
 txgb,timed_endpoints,31459
 txgb,wire_length_um,246378
+txgb_eco1,bench_coded_gbps,120
+txgb_eco1,bench_cycles,2823
+txgb_eco1,bench_latency_spread_ns,1.952
+txgb_eco1,bench_latency_worst_pin_ns,24.471
+txgb_eco1,bench_latency_worst_rtl_ns,23.971
+txgb_eco1,cell_area_um2,5684.98
+txgb_eco1,core_area_um2,13295.2
+txgb_eco1,die_area_um2,14375.3
+txgb_eco1,excepted_endpoints,4080
+txgb_eco1,exceptions,38
+txgb_eco1,hold_slack_ns,0.001021
+txgb_eco1,max_delays_ns,19.6
+txgb_eco1,multicycles,-1
+txgb_eco1,period_ns,1
+txgb_eco1,power_mw,87.6012
+txgb_eco1,setup_slack_ns,0.001031
+txgb_eco1,synth_cells,31785
+txgb_eco1,timed_endpoints,31459
+txgb_eco1,wire_length_um,246385
