@@ -543,6 +543,33 @@ The integrator must know three things from the trial.
   windows 0.9 ps at SS, and flat timing fails them by 0.6 ps at the top's
   pins. The block sets no budget for these routes.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1, which makes ``credit_errors`` stop at
+``16'hFFFF`` until ``core_rst_n`` (TXGB interface, section Credit errors in
+ECO 1). Its views come from ``make handoff-eco1`` in ``build/eco1/handoff``.
+
+* The LEF abstract and both SDC files equal release 1.1's, so a top built on
+  release 1.1's abstract takes release 1.2 without change.
+* The netlist has two more cells, ``eco1_credit_errors_full_nor`` and
+  ``eco1_credit_errors_enable_or``, and the GDS differs only where they and
+  their five nets lie (r15).
+* The Liberty models differ by the two cells' area (+0.175 um2) and by at most
+  0.01 ps in a few table entries. Every sign-off slack of the block is
+  unchanged.
+* The ECO adds no flop, so the scan chains, their order and length are those
+  of release 1.1. Capture patterns made for release 1.1 must be made again,
+  because a drop with the count at all ones now leaves it there.
+* Firmware that reads ``credit_errors`` should take ``16'hFFFF`` as "at least
+  65,535 drops since the core reset".
+
+The ring's view of the status after resets, now stated in the TXGB interface,
+holds for both releases. ``ring_clk`` must keep running at 38 MHz or more
+across a ``core_rst_n``, or the first capture after that reset must be
+ignored, because a status handshake cut short by the reset can otherwise let
+the ring take a snapshot while it changes (TXGB design review, E4).
+
 Known weaknesses
 ----------------
 

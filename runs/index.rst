@@ -172,3 +172,12 @@ forwarded-clock windows are not meaningful (see the records).
      - 0 over real tracks
      - 0
      - 13,295 core, 5,685 cells
+   * - r15
+     - ``8eaebf2``
+     - ECO 1 stage on release 1.1's routed database, first sign-off: FAIL on mutants and record only; frozen 2 cells added, 5 nets rerouted, 0 moved
+     - +48.7 (sign-off, func SS, unchanged); lane windows +1.16
+     - 0
+     - +8.5 (FF); lane windows +1.02
+     - 0 over real tracks (5 nets rerouted)
+     - 0
+     - 13,295 core, 5,685 cells (+0.18)

@@ -8,7 +8,9 @@ gds = "build/eco1/gds/txgb.gds"
 
 # FROZEN
 # The released routed database is the start. Only the ECO's two gates and the
-# five nets that they join may change.
+# five nets that they join may change. No entry needs an exception: the six
+# fillers taken out from under the new gates are not placed cells here, and
+# the stage lists them in its report.
 [frozen]
 start = "build/eco/txgb_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
