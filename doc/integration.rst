@@ -14,8 +14,9 @@ It has one supply pair, ``VDD`` and ``VSS``, in a single voltage domain.
 
 The behaviour behind these notes is in the TXGB specification and the TXGB
 interface. Figures taken from a run name the run, and the run records hold the
-reports. The block is not signed off. Release 1.1 (run r14) ends with SIGNOFF
-OPEN, and the only open check is the mutant bar of the testbench.
+reports. The block is not signed off. Release 1.1 (run r14) and release 1.2
+(run r16) end with SIGNOFF OPEN, and in both the only open check is the mutant
+bar of the testbench.
 
 =============================  ===========================================  ========
 item                           figure                                       run

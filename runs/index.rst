@@ -181,3 +181,12 @@ forwarded-clock windows are not meaningful (see the records).
      - 0 over real tracks (5 nets rerouted)
      - 0
      - 13,295 core, 5,685 cells (+0.18)
+   * - r16
+     - ``34b62ac``
+     - release 1.2 from a clean checkout: make signoff OPEN for release 1.1 and ECO 1, ECO release FAIL on mutants (25 of 30); frozen 2 cells added, 5 nets rerouted, 0 moved; check-model FAIL on ``ring_capture`` in both
+     - +48.7 (sign-off, func SS); lane windows +1.16
+     - 0
+     - +8.5 (FF); lane windows +1.02
+     - 0 over real tracks
+     - 0
+     - 13,295 core, 5,685 cells
