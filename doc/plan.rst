@@ -644,22 +644,126 @@ layout scripts stay as they are, so that make still rebuilds the released
 database exactly. Each ECO has:
 
 * a patch in ``eco/`` with its RTL, model and testbench changes, which make
-  applies to a copy of the sources;
-* a scripted stage that edits the released routed database, adding cells in
-  free sites beside their loads, with every existing cell fixed, and
-  rerouting only the nets whose pins changed;
+  applies to a copy of the sources, on top of the patches of earlier ECOs;
+* a scripted stage that edits the routed database of the release before it,
+  finds every object by a query on register and pin names, keeps every
+  existing cell where it stands, and reroutes only the nets whose pins
+  changed;
 * its own sign-off configuration, with the block's limits, a frozen table
-  against the released database and its own targets.
+  against the database that it starts from and its own targets, written
+  before its first sign-off run.
+
+There are two kinds of ECO. A base-layer ECO adds cells in free sites beside
+their loads, so every mask may change. A metal-only ECO adds no cell. It
+rewires spare cells that the base layers already hold, so only the metal and
+via masks that its routes use change, and the frozen table lists them. We
+take a metal-only ECO wherever the fix fits the spare-cell kit below, and fall
+back to a base-layer ECO, with the reason written down, where it does not.
 
 .. list-table::
    :header-rows: 1
 
-   * - ECO
+   * - release
      - change
-     - release
-   * - 1
-     - ``credit_errors`` stops at ``16'hFFFF`` until ``core_rst_n``
-     - 1.2
+     - kind
+   * - 1.2
+     - ECO 1: ``credit_errors`` stops at ``16'hFFFF`` until ``core_rst_n``
+     - base layers
+   * - 1.3
+     - spare-cell kit in the free sites of release 1.2
+     - base layers
+   * - 1.4
+     - ECO 2: the status handshake after ``core_rst_n`` waits for the ring
+     - metal only
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 adds a general-purpose kit of spare cells to release 1.2's
+routed database. It was fixed before any metal-only fix was designed, and an
+ECO may not add to it. The kit is 15 groups of 25 cells, 375 cells in all,
+which is 1.0% of the 37,021 placed instances of release 1.2 (macros,
+standard cells, and no tap or filler cells). Every cell is the RVT flavour
+(``_ASAP7_75t_R``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each group
+     - inputs tied
+   * - ``INVx2``
+     - 2
+     - 2
+   * - ``BUFx2``
+     - 2
+     - 2
+   * - ``NAND2x1``
+     - 3
+     - 6
+   * - ``NOR2x1``
+     - 3
+     - 6
+   * - ``AOI21x1``
+     - 2
+     - 6
+   * - ``OAI21x1``
+     - 2
+     - 6
+   * - ``AOI22x1``
+     - 1
+     - 4
+   * - ``OAI22x1``
+     - 1
+     - 4
+   * - ``AO22x1``
+     - 1
+     - 4
+   * - ``XOR2x1``
+     - 1
+     - 2
+   * - ``XNOR2x1``
+     - 1
+     - 2
+   * - ``DFFHQNx1``
+     - 2
+     - 4
+   * - ``TIELOx1``
+     - 4
+     -
+   * - group
+     - 25
+     - 48
+
+The library has no two-input multiplexer, so ``AO22x1`` with one of the
+inverters serves as one. ``DFFHQNx1`` has no scan input.
+
+* Groups stand at the centres of a grid of five columns and three rows over
+  the core, at x = 18.68, 51.73, 84.77, 117.82 and 150.86 um and y = 15.57,
+  42.39 and 69.21 um. A centre lies 21.3 um from the far corner of its grid
+  cell, so every point of the standard-cell area lies within about 25 um of a
+  group once the group's own spread is added. The stage measures the worst
+  distance and fails above 25 um.
+* A group's cells take the free sites nearest its centre, in place of filler
+  cells. No placed cell moves.
+* Every input is tied low through one of the group's four ``TIELOx1`` cells,
+  at most 12 inputs to a tie cell. Every output is left unconnected.
+* Cells are named ``spare_gNN_CELL_K`` and tie nets ``spare_gNN_low_K``, with
+  the group ``NN`` numbered from 0 at the south-west, by rows. No other
+  object in the design begins with ``spare_``.
+
+A spare flop's clock pin is tied low like its other inputs, and a metal
+change joins it to a leaf net of ``core_clk``. We chose this over making the
+spare flops sinks of the ``core_clk`` tree because sinks would change the
+tree of release 1.2, and with it the skew and the port timing that it closed,
+for 30 flops that may never be used. A metal change that uses a spare flop
+adds one load to one leaf net, and its sign-off then measures that leaf's
+skew.
+
+Spare flops are not scan flops and join no chain. The scan check lists the
+flops of the netlist that no chain holds, and passes only if every one of
+them is a spare. The four-state reset check simulates the RTL, which has no
+spare cells, so it counts no spare flop.
 
 Floorplan
 ---------
