@@ -411,12 +411,62 @@ clock stands completes once that clock runs again.
        four ``ring_clk`` edges after the clock runs again shows counters taken
        no later than a few core cycles after it stopped.
    * - ``core_rst_n`` cuts a status handshake short
-     - the core takes the handshake as ended 48 core cycles after the reset
-       ends and then loads a new snapshot. That holds only while the ring
-       answers within that time, which needs ``ring_clk`` running at 38 MHz
-       or more. With ``ring_clk`` stopped or slower, the ring can take the
-       snapshot while it changes, and the first capture after the reset is
-       not valid. This is a limit of both releases.
+     - up to release 1.3, the core takes the handshake as ended 48 core
+       cycles after the reset ends and then loads a new snapshot. That holds
+       only while the ring answers within that time, which needs ``ring_clk``
+       running at 38 MHz or more. With ``ring_clk`` stopped or slower, the
+       ring can take the snapshot while it changes, and the first capture
+       after the reset is not valid. Release 1.4 removes the limit (section
+       Status after a core reset in ECO 2).
+
+Status after a core reset in ECO 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is release 1.2 with spare cells in its free sites, and shows the
+same behaviour at every port. Release 1.4 is release 1.3 with ECO 2, which
+changes only when the core loads its first status snapshot after
+``core_rst_n``.
+
+The snapshot register in the core has no reset, so it holds the last snapshot
+from before the reset while the ring may still answer a request that the
+reset cut short. Up to release 1.3 the core loads a new snapshot as soon as
+the reset wait of 48 core cycles has ended. A ring that is stopped or slow
+can then still hold the cut request in its synchronizer, and sample the
+snapshot register on the edge at which it changes.
+
+From ECO 2 on, the core loads its first snapshot after the reset only once
+the reset wait has ended and the configuration copy that it asks for at the
+end of the reset has arrived. The ring sends that copy only after its
+synchronizer shows the core's request for it. The core raises that request
+after the reset ends, so the same synchronizer then already shows the cut
+status request low. By then the ring has either taken the snapshot from
+before the reset, which is stable, or will never take it. The first load
+also waits, as before, until the ring's acknowledge is seen low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - releases 1.2 and 1.3
+     - release 1.4 (ECO 2)
+   * - ``core_rst_n`` ends with ``ring_clk`` at 100 MHz
+     - first snapshot loaded 48 core cycles after the reset ends
+     - first snapshot loaded when the reset wait has ended and the
+       configuration copy has arrived, whichever is later. It reaches the
+       ring about eight ring cycles after the reset ends.
+   * - ``core_rst_n`` cuts a status handshake short with ``ring_clk``
+       stopped, or below 38 MHz
+     - the ring can sample the snapshot while the core loads a new one, so a
+       capture can show fields of two snapshots
+     - the core loads nothing until the ring has run and answered. A capture
+       shows the snapshot from before the reset or a later one, never fields
+       of two snapshots.
+   * - ``ring_clk`` stays stopped after ``core_rst_n``
+     - the core loads snapshots that no capture can read
+     - the core loads no snapshot until ``ring_clk`` runs
+   * - ``ring_rst_n`` alone, or any other case
+     - as in section Handshakes
+     - same
 
 FIFO entries
 ~~~~~~~~~~~~
