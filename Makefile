@@ -15,6 +15,8 @@ include tools/layout.mk
 include tools/handoff.mk
 include tools/trial.mk
 include eco/txgb_eco1.mk
+include eco/txgb_spares.mk
+include eco/txgb_eco2.mk
 include tools/eco.mk
 
 # TARGETS

@@ -744,8 +744,12 @@ inverters serves as one. ``DFFHQNx1`` has no scan input.
   cell, so every point of the standard-cell area lies within about 25 um of a
   group once the group's own spread is added. The stage measures the worst
   distance and fails above 25 um.
+* A centre that falls on a macro moves west or east to 3 um beyond the
+  macro's nearer edge, so that no group straddles a macro.
 * A group's cells take the free sites nearest its centre, in place of filler
-  cells. No placed cell moves.
+  cells, one site clear of every other cell and clear of routed wires on M1,
+  V1 and M2, so that the tie nets reach every pin without moving another
+  wire. No placed cell moves.
 * Every input is tied low through one of the group's four ``TIELOx1`` cells,
   at most 12 inputs to a tie cell. Every output is left unconnected.
 * Cells are named ``spare_gNN_CELL_K`` and tie nets ``spare_gNN_low_K``, with
