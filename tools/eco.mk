@@ -52,3 +52,82 @@ $(ECO1_EQ_DIR)/released.txt: $(ECO1_DIR)/eco/txgb_eco.v $(SYNTH_DIR)/txgb.v tool
 	python3 tools/equiv_differs.py $(ECO1_EQ_DIR)/released/report.json $(ECO1_EQ_DIR)/released/inputs/ref.v \
 	  'u_link.credit_errors' $@.new
 	mv $@.new $@
+
+# SPARE-CELL STAGE, RELEASE 1.3
+# Reads release 1.2's routed database and writes the base beside it.
+SPARES_LAYOUT := $(SPARES_DIR)/eco
+SPARES_RESULTS := $(addprefix $(SPARES_LAYOUT)/,txgb_eco.odb txgb_eco.def txgb_eco.v txgb_eco_ss.spef txgb_eco_ff.spef txgb_eco_tt.spef)
+
+$(SPARES_LAYOUT)/txgb_eco.sha256: $(FLOW_INPUTS) eco/txgb_spares.tcl eco/txgb_eco_lib.tcl $(ECO1_DIR)/eco/txgb_eco.odb FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(SPARES_RESULTS) &: $(SPARES_LAYOUT)/txgb_eco.sha256
+	STAGE_START=$(ECO1_DIR) STAGE_OUT=$(SPARES_LAYOUT) $(call layout_step,eco/txgb_spares.tcl,$(SPARES_LAYOUT)/eco.log)
+	grep -E "^(group|coverage|spare_cells|rerouted|antenna|router_violations|runtime)" $(SPARES_LAYOUT)/txgb_eco.rpt | cut -c1-200
+
+# EQUIVALENCE
+# The base against release 1.2's RTL: the spare cells drive nothing.
+SPARES_EQ_DIR := $(SPARES_DIR)/eqcheck
+
+.PHONY: spares-equiv
+
+spares-equiv: $(SPARES_EQ_DIR)/patched.pass
+
+$(SPARES_EQ_DIR)/patched.pass: $(SPARES_DIR)/eco/txgb_eco.v $(ECO1_SYNTH_DIR)/txgb.v tools/equiv.sh
+	rm -f $@
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
+	  EQ_NETLIST=$(SPARES_DIR)/eco/txgb_eco.v EQ_REMOVE=scan_out EQ_WORK=$(SPARES_EQ_DIR)/patched \
+	  EQ_STAGES=$(ECO1_SYNTH_DIR)/stages tools/equiv.sh $(ECO1_RTL)
+	touch $@
+
+# ECO 2 TOOL STEPS, RELEASE 1.4
+# Synthesis of the sources with both patches, for the cone comparison and the proof, and the
+# metal-only stage on the spare-cell base.
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+
+$(ECO2_RTL): $(ECO2_SRC)/applied ;
+
+$(ECO2_SYNTH_DIR)/txgb.sha256: $(ECO2_RTL) $(TXGB_SDC) tools/synth.tcl tools/tools.mk FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(GATESYN) --version | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO 2 synthesis inputs changed"; fi
+
+$(ECO2_SYNTH_DIR)/txgb.v: $(ECO2_SYNTH_DIR)/txgb.sha256
+	find $(ECO2_SYNTH_DIR) -mindepth 1 ! -name txgb.sha256 -exec rm -rf {} +
+	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $(ECO2_SYNTH_DIR) $(ECO2_RTL) > $(ECO2_SYNTH_DIR)/txgb.log 2>&1 \
+	  || { tail -30 $(ECO2_SYNTH_DIR)/txgb.log; exit 1; }
+	grep "FLOW-040" $(ECO2_SYNTH_DIR)/txgb.log
+	cat $(ECO2_SYNTH_DIR)/txgb_summary.txt
+
+ECO2_LAYOUT := $(ECO2_DIR)/eco
+ECO2_RESULTS := $(addprefix $(ECO2_LAYOUT)/,txgb_eco.odb txgb_eco.def txgb_eco.v txgb_eco_ss.spef txgb_eco_ff.spef txgb_eco_tt.spef)
+
+$(ECO2_LAYOUT)/txgb_eco.sha256: $(FLOW_INPUTS) eco/txgb_eco2.tcl eco/txgb_eco_lib.tcl $(SPARES_DIR)/eco/txgb_eco.odb FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(ECO2_RESULTS) &: $(ECO2_LAYOUT)/txgb_eco.sha256
+	STAGE_START=$(SPARES_DIR) STAGE_OUT=$(ECO2_LAYOUT) $(call layout_step,eco/txgb_eco2.tcl,$(ECO2_LAYOUT)/eco.log)
+	grep -E "^(found|used|window|layers|rerouted|antenna|router_violations|runtime)" $(ECO2_LAYOUT)/txgb_eco.rpt | cut -c1-200
+
+# EQUIVALENCE
+# The ECO's netlist must be proved equal to the RTL with both patches. Against release 1.2's RTL
+# the proof must fail, and only on status_open.
+ECO2_EQ_DIR := $(ECO2_DIR)/eqcheck
+ECO2_EQ = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
+  EQ_NETLIST=$(ECO2_DIR)/eco/txgb_eco.v EQ_REMOVE=scan_out
+
+.PHONY: eco2-equiv
+
+eco2-equiv: $(ECO2_EQ_DIR)/patched.pass $(ECO2_EQ_DIR)/released.txt
+
+$(ECO2_EQ_DIR)/patched.pass: $(ECO2_DIR)/eco/txgb_eco.v $(ECO2_SYNTH_DIR)/txgb.v tools/equiv.sh
+	rm -f $@
+	$(ECO2_EQ) EQ_WORK=$(ECO2_EQ_DIR)/patched EQ_STAGES=$(ECO2_SYNTH_DIR)/stages tools/equiv.sh $(ECO2_RTL)
+	touch $@
+
+$(ECO2_EQ_DIR)/released.txt: $(ECO2_DIR)/eco/txgb_eco.v $(ECO1_SYNTH_DIR)/txgb.v tools/equiv.sh tools/equiv_differs.py
+	rm -f $@
+	$(ECO2_EQ) EQ_WORK=$(ECO2_EQ_DIR)/released EQ_STAGES=$(ECO1_SYNTH_DIR)/stages tools/equiv.sh $(ECO1_RTL) || true
+	python3 tools/equiv_differs.py $(ECO2_EQ_DIR)/released/report.json $(ECO2_EQ_DIR)/released/inputs/ref.v \
+	  'u_link.status_open' $@.new
+	mv $@.new $@
