@@ -435,13 +435,15 @@ can then still hold the cut request in its synchronizer, and sample the
 snapshot register on the edge at which it changes.
 
 From ECO 2 on, the core loads its first snapshot after the reset only once
-the reset wait has ended and the configuration copy that it asks for at the
-end of the reset has arrived. The ring sends that copy only after its
-synchronizer shows the core's request for it. The core raises that request
-after the reset ends, so the same synchronizer then already shows the cut
-status request low. By then the ring has either taken the snapshot from
-before the reset, which is stable, or will never take it. The first load
-also waits, as before, until the ring's acknowledge is seen low.
+the reset wait has ended and the configuration copy that follows the reset has
+ended, with the core's acknowledge low again. The ring can raise the copy's
+request no earlier than its first edge after the reset, and drops it only
+after it has seen the core's acknowledge, at least two edges later. The ring
+samples a cut status request no later than its second edge after the reset.
+So when the copy ends, the ring has either taken the snapshot from before the
+reset, which is stable, or will never take it, at any speed of ``ring_clk``.
+The first load also waits, as before, until the ring's status acknowledge is
+seen low.
 
 .. list-table::
    :header-rows: 1
@@ -451,9 +453,9 @@ also waits, as before, until the ring's acknowledge is seen low.
      - release 1.4 (ECO 2)
    * - ``core_rst_n`` ends with ``ring_clk`` at 100 MHz
      - first snapshot loaded 48 core cycles after the reset ends
-     - first snapshot loaded when the reset wait has ended and the
-       configuration copy has arrived, whichever is later. It reaches the
-       ring about eight ring cycles after the reset ends.
+     - first snapshot loaded when both the reset wait and the configuration
+       copy have ended. It reaches the ring about ten ring cycles after the
+       reset ends.
    * - ``core_rst_n`` cuts a status handshake short with ``ring_clk``
        stopped, or below 38 MHz
      - the ring can sample the snapshot while the core loads a new one, so a
