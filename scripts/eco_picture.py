@@ -116,7 +116,7 @@ def main():
             words = line.split()
             if words[:1] == ["rerouted_nets"]:
                 arguments.nets += words[2:]
-            elif words[:1] in (["placed"], ["enable_gate"]):
+            elif words[:1] in (["placed"], ["enable_gate"], ["used"], ["rewired"]):
                 arguments.cells.append(words[1])
 
     width = arguments.window[2] - arguments.window[0]
