@@ -45,6 +45,7 @@ set macro_clearance 3.0   ;# um from a macro's edge to a group's centre
 set route_margin 8.0      ;# um around a group's box that its tie nets may use
 set cell_margin 1         ;# free sites kept beside every cell of the kit
 set pin_layers {M1 V1 M2} ;# no held wire may cross a kit cell on these
+set tie_layers M2-M4      ;# a metal change that frees a spare then touches no mask above M4 for it
 
 set margin [expr {$cell_margin * [[$db findMaster FILLERxp5_ASAP7_75t_R] getWidth]}]
 foreach {kind master count} $kit {
@@ -241,14 +242,14 @@ if {[microns $worst] > $coverage_limit} {
 }
 
 # ROUTING
-# Only the new tie nets are routed, inside each group's box and a margin, with
-# every other wire held.
+# Only the new tie nets are routed, inside each group's box and a margin, on M2
+# to M4, with every other wire held.
 set windows [lmap box $group_boxes {
   lassign $box left bottom right top
   set margin_dbu [to_dbu $route_margin]
   list [expr {$left - $margin_dbu}] [expr {$bottom - $margin_dbu}] [expr {$right + $margin_dbu}] [expr {$top + $margin_dbu}]
 }]
-route_only $tie_nets $windows $out_dir/txgb_eco_route_drc.rpt $signal_layers
+route_only $tie_nets $windows $out_dir/txgb_eco_route_drc.rpt $tie_layers
 
 set antenna_rounds 0
 if {[check_antennas -report_file $out_dir/antenna_0.rpt] > 0} {

@@ -8,12 +8,13 @@ gds = "build/spares/gds/txgb.gds"
 
 # FROZEN
 # Release 1.2's routed database is the start. The kit takes free sites alone,
-# so every placed cell and the clock trees stay as they are. The spare flops'
-# clock pins are tied, so they are no sinks of any tree. The fillers taken out
-# from under the kit are listed in the stage's report.
+# so every placed cell and the clock trees stay as they are. The fillers taken
+# out from under the kit are listed in the stage's report.
 [frozen]
 start = "build/eco1/eco/txgb_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_g*_dff_*"]
+reason = "the 30 spare flops are new flops, which clock_tree counts, but their clock pins are tied low and no tree drives them"
 
 # TARGETS
 # Written from the planned kit before the base's first sign-off run: 15 groups
