@@ -44,12 +44,12 @@ endef
 
 # SCAN SHIFT
 check-scan:
-	@rm -f $(REPORT_DIR)/scan.txt $(REPORT_DIR)/scan/scan.log*
+	@rm -f $(REPORT_DIR)/scan.txt $(REPORT_DIR)/scan/scan.log* $(REPORT_DIR)/scan/outside.txt
 	python3 scripts/scan_check.py prepare --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
 	  --work $(REPORT_DIR)/scan --report $(REPORT_DIR)/scan.txt
 	$(call four_state_run,txgb_scan_tb,$(REPORT_DIR)/scan/scan.f,$(REPORT_DIR)/scan/scan.log)
 	python3 scripts/scan_check.py judge --log $(REPORT_DIR)/scan/scan.log --netlist $(SCAN_NETLIST) \
-	  --report $(REPORT_DIR)/scan.txt
+	  --work $(REPORT_DIR)/scan --report $(REPORT_DIR)/scan.txt
 
 # FOUR-STATE RESET
 check-xprop:

@@ -144,6 +144,17 @@ def prepare(args):
         for position, (name, inverted) in enumerate(entry["flops"]):
             probes.append((chain, position, inverted, name))
 
+    # FLOPS OUTSIDE THE CHAINS
+    # Only spare flops of the kit (named spare_*), which have no scan input, may stay out of
+    # every chain. They are counted and named in the report, and any other flop fails.
+    chained = {name for entry in chains.values() for name, _ in entry["flops"]}
+    outside = sorted(name for name, (cell, _) in instances.items()
+                     if re.match(r"S?DFF|SDF", cell) and name not in chained)
+    others = [name for name in outside if not name.startswith("spare_")]
+    if others:
+        fail(f"{len(others)} flops are in no chain and are not spares, such as {others[0]}")
+    (work / "outside.txt").write_text("".join(f"{name}\n" for name in outside))
+
     # FLOP PROBES
     # Every listed flop's QN is compared with the pattern, so the chain list's order and
     # polarity are checked as well as the chain ends.
@@ -216,6 +227,13 @@ def judge(args):
         report.append(f"{chain:>5} {length:>6} {inversion:>9} {compared:>9} {wrong:>6}")
     if probes:
         report.append(f"\nflop states against the chain list: {probes[0]} compared, {probes[1]} wrong")
+    outside_file = Path(args.work) / "outside.txt"
+    if not outside_file.is_file():
+        failures.append(f"{outside_file} is missing, so the flops outside the chains were not counted")
+        outside = []
+    else:
+        outside = outside_file.read_text().split()
+    report.append(f"flops outside every chain: {len(outside)}, all spares of the kit with no scan input")
     report.append("")
     report += [f"FAIL {line}" for line in failures[:20]]
     report.append(f"{'FAIL' if failures else 'PASS'} scan shift: {len(results)} chains, {flops} flops")
@@ -237,6 +255,7 @@ def main():
     step.add_argument("--log", required=True)
     step.add_argument("--netlist", required=True)
     step.add_argument("--report", required=True)
+    step.add_argument("--work", required=True)
     args = parser.parse_args()
     global REPORT
     REPORT = args.report
