@@ -37,13 +37,14 @@ handoff: $(HANDOFF_VIEWS)
 # CONTINUOUS INTEGRATION
 # The reference model against its cases, the bench on the RTL, the flow through
 # global placement with its checks, equivalence of the placed netlist, the
-# early sign-off of the placed layout, and ECO 1's model and bench on its
-# patched sources. Each sign-off run has its own folder,
+# early sign-off of the placed layout, ECO 1's and ECO 2's model and bench on
+# their patched sources, and ECO 2's status-handshake bench. Each sign-off run has its own folder,
 # because a run empties it.
 SIGNOFF ?= signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: model-check function place check equiv-placed early eco1-model eco1-function
+ci: model-check function place check equiv-placed early eco1-model eco1-function eco2-model eco2-function \
+  eco2-handshake
 
 model-check:
 	python3 model/check_model.py
@@ -56,13 +57,16 @@ early: $(BUILD)/place/txgb_placed.def
 
 # SIGN-OFF
 # Every result from the RTL to the GDS, the sign-off command, and the project's
-# own checks of what it does not measure, for release 1.1 and then for its ECO.
-# Each runs whatever the others give.
+# own checks of what it does not measure, for release 1.1, the spare-cell base
+# of release 1.3 and the newest release, 1.4. Release 1.2's layout is built on
+# the way, as the base's start, but its own sign-off (make signoff-eco1) is
+# left out to keep the run near 90 minutes. Each runs whatever the others give.
 signoff: final
 	status=0; \
 	$(SIGNOFF) run signoff/txgb.toml || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-spares || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
 
 clean-layout:
