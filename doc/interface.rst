@@ -355,9 +355,11 @@ wrap in both releases.
 
 The field reaches the ring through the status snapshot, so a capture shows the
 count of the last snapshot that arrived (section Handshakes). The snapshot
-register in the core has no reset, and the first snapshot after ``core_rst_n``
-is loaded once the reset wait of 48 core cycles has ended, so it reaches the
-ring about 52 core cycles plus three ring cycles after the reset ends.
+register in the core has no reset. In releases 1.2 and 1.3 the first snapshot
+after ``core_rst_n`` is loaded once the reset wait of 48 core cycles has
+ended, so it reaches the ring about 52 core cycles plus three ring cycles
+after the reset ends. Release 1.4 also waits for a configuration copy (section
+Status after a core reset in ECO 2).
 
 Handshakes
 ~~~~~~~~~~
@@ -386,6 +388,10 @@ clock stands completes once that clock runs again.
    * - ``core_rst_n`` releases
      - the core asks for a copy, and the ring sends the update register as it
        then stands, within about 10 ring cycles
+   * - a configuration request already high when the core's synchronizer
+       first shows it after ``core_rst_n``
+     - it may carry a value from before the reset, so the core acknowledges
+       it without taking a copy, and keeps asking until a request rises again
    * - an update while ``core_clk`` is stopped or slower than ``ring_clk``
      - the ring holds its request until the core acknowledges it, so the
        copy completes once ``core_clk`` runs, however long it stood. If the
@@ -435,15 +441,19 @@ can then still hold the cut request in its synchronizer, and sample the
 snapshot register on the edge at which it changes.
 
 From ECO 2 on, the core loads its first snapshot after the reset only once
-the reset wait has ended and the configuration copy that follows the reset has
-ended, with the core's acknowledge low again. The ring can raise the copy's
-request no earlier than its first edge after the reset, and drops it only
-after it has seen the core's acknowledge, at least two edges later. The ring
-samples a cut status request no later than its second edge after the reset.
-So when the copy ends, the ring has either taken the snapshot from before the
-reset, which is stable, or will never take it, at any speed of ``ring_clk``.
-The first load also waits, as before, until the ring's status acknowledge is
-seen low.
+the reset wait has ended and a configuration copy has ended, with the core's
+acknowledge low again. Only a copy whose request the core saw rise after the
+reset counts. A configuration request that is already high when the core's
+synchronizer first shows it after the reset may come from before the reset.
+The core acknowledges it without taking a copy, and keeps asking for one until
+a request rises again (section Handshakes). A copy that counts has its request
+raised on a ring edge after the reset ended. The ring drops that request only
+after it has seen the core's new acknowledge, so on a later edge still. The
+ring samples a cut status request no later than its second edge after the
+reset began. So when the copy ends, the ring has either taken the snapshot
+from before the reset, which is stable, or will never take it, at any speed of
+``ring_clk``. The first load also waits, as before, until the ring's status
+acknowledge is seen low.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +474,8 @@ seen low.
        shows the snapshot from before the reset or a later one, never fields
        of two snapshots.
    * - ``ring_clk`` stays stopped after ``core_rst_n``
-     - the core loads snapshots that no capture can read
+     - the core loads one snapshot after the reset wait and holds it, with
+       its request high, until the ring answers
      - the core loads no snapshot until ``ring_clk`` runs
    * - ``ring_rst_n`` alone, or any other case
      - as in section Handshakes
