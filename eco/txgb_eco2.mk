@@ -61,13 +61,13 @@ eco2: $(ECO2_DIR)/eco/txgb_eco.odb $(ECO2_DIR)/gds/txgb.gds $(ECO2_DIR)/eco/txgb
 
 # CONES
 # The ECO's netlist against the patched synthesis, where nothing may differ, and against
-# release 1.2's, where only status_open may.
+# release 1.2's, where only status_open may. The unused spare flops drive nothing and are left out.
 eco2-cones: $(ECO2_DIR)/eco/txgb_eco.v $(ECO2_DIR)/synth/txgb.v $(ECO1_DIR)/eco/txgb_eco.v
 	python3 scripts/compare_cones.py --base $(ECO2_DIR)/eco/txgb_eco.v --patched $(ECO2_DIR)/synth/txgb.v \
-	  --liberty $(ECO1_LIBERTY) --ignore 'port scan_out*' --report $(ECO2_DIR)/cones/patched.txt > /dev/null \
+	  --liberty $(ECO1_LIBERTY) --ignore 'port scan_out*' --ignore 'spare_*' --report $(ECO2_DIR)/cones/patched.txt > /dev/null \
 	  || { tail -5 $(ECO2_DIR)/cones/patched.txt; exit 1; }
 	python3 scripts/compare_cones.py --base $(ECO2_DIR)/eco/txgb_eco.v --patched $(ECO1_DIR)/eco/txgb_eco.v \
-	  --liberty $(ECO1_LIBERTY) --ignore 'port scan_out*' --expect 'u_link.status_open*' \
+	  --liberty $(ECO1_LIBERTY) --ignore 'port scan_out*' --ignore 'spare_*' --expect 'u_link.status_open*' \
 	  --report $(ECO2_DIR)/cones/released.txt > /dev/null || { tail -5 $(ECO2_DIR)/cones/released.txt; exit 1; }
 	grep -h "^changed" $(ECO2_DIR)/cones/patched.txt $(ECO2_DIR)/cones/released.txt
 

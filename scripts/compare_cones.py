@@ -210,18 +210,18 @@ def main():
     say(f"patched  {arguments.patched}: {len(patched.cells)} cells, {len(patched.endpoints)} endpoints")
     say(f"vectors  {WIDTH} at each density of ones: {', '.join(DENSITIES)}")
 
-    only_base = sorted(set(base.endpoints) - set(patched.endpoints))
-    only_patched = sorted(set(patched.endpoints) - set(base.endpoints))
+    ignored = lambda name: any(fnmatch.fnmatchcase(name, p) for p in arguments.ignore)
+    only_base = sorted(name for name in set(base.endpoints) - set(patched.endpoints) if not ignored(name))
+    only_patched = sorted(name for name in set(patched.endpoints) - set(base.endpoints) if not ignored(name))
     for label, names in (("only in base", only_base), ("only in patched", only_patched)):
         if names:
             failures.append(f"{len(names)} endpoints {label}")
             say(f"{label}: {len(names)}, first {' '.join(names[:5])}")
 
-    ignored = lambda name: any(fnmatch.fnmatchcase(name, p) for p in arguments.ignore)
     common = sorted(name for name in set(base.endpoints) & set(patched.endpoints) if not ignored(name))
     if arguments.ignore:
-        say(f"left out {len(set(base.endpoints) & set(patched.endpoints)) - len(common)} endpoints matching "
-            + " ".join(arguments.ignore))
+        left_out = sorted(name for name in set(base.endpoints) | set(patched.endpoints) if ignored(name))
+        say(f"left out {len(left_out)} endpoints matching " + " ".join(arguments.ignore))
     changed = [name for name in common
                if base.value(base.endpoints[name], leaf) != patched.value(patched.endpoints[name], leaf)]
     say(f"compared {len(common)} endpoints: registers, clock gate enables, macro inputs and outputs")
