@@ -111,7 +111,8 @@ $(ECO2_RESULTS) &: $(ECO2_LAYOUT)/txgb_eco.sha256
 
 # EQUIVALENCE
 # The ECO's netlist must be proved equal to the RTL with both patches. Against release 1.2's RTL
-# the proof must fail, and only on status_open.
+# the proof must fail, and only on status_open and on ring_out, where a capture shows the snapshot
+# whose timing status_open sets.
 ECO2_EQ_DIR := $(ECO2_DIR)/eqcheck
 ECO2_EQ = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
   EQ_NETLIST=$(ECO2_DIR)/eco/txgb_eco.v EQ_REMOVE=scan_out
@@ -129,5 +130,5 @@ $(ECO2_EQ_DIR)/released.txt: $(ECO2_DIR)/eco/txgb_eco.v $(ECO1_SYNTH_DIR)/txgb.v
 	rm -f $@
 	$(ECO2_EQ) EQ_WORK=$(ECO2_EQ_DIR)/released EQ_STAGES=$(ECO1_SYNTH_DIR)/stages tools/equiv.sh $(ECO1_RTL) || true
 	python3 tools/equiv_differs.py $(ECO2_EQ_DIR)/released/report.json $(ECO2_EQ_DIR)/released/inputs/ref.v \
-	  'u_link.status_open' $@.new
+	  'u_link.status_open,ring_out' $@.new
 	mv $@.new $@

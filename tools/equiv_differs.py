@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# Usage: equiv_differs.py REPORT_JSON REFERENCE_NETLIST PATTERN OUT
+# Usage: equiv_differs.py REPORT_JSON REFERENCE_NETLIST PATTERNS OUT
 # Passes when eqcheck did not prove the netlist equal to the reference and every compare point
-# that it left failing or undecided is a bit of a register whose name matches PATTERN.
+# that it left failing or undecided is a bit of a register or an output whose name matches one of
+# PATTERNS, a comma-separated list.
 import fnmatch
 import json
 import re
@@ -9,6 +10,7 @@ import sys
 from pathlib import Path
 
 report_path, reference_path, pattern, out_path = sys.argv[1:5]
+patterns = pattern.split(",")
 lines = []
 
 
@@ -56,7 +58,7 @@ for point in points:
         lines.append(f"FAIL compare point {point} is no register of the reference")
         finish("FAIL")
     names.add(name)
-    if not fnmatch.fnmatchcase(name, pattern):
+    if not any(fnmatch.fnmatchcase(name, one) for one in patterns):
         lines.append(f"FAIL compare point {point} ({name}) lies outside {pattern}")
         finish("FAIL")
 lines.append(f"named points {len(points)}, all in {', '.join(sorted(names))}")
