@@ -1,7 +1,7 @@
 diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 --- a/tb/txgb_handshake_tb.sv
 +++ b/tb/txgb_handshake_tb.sv
-@@ -0,0 +1,620 @@
+@@ -0,0 +1,852 @@
 +`timescale 1ns/1ps
 +
 +module txgb_handshake_tb;
@@ -10,12 +10,15 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +  import txgb_tb_pkg::*;
 +
 +  // PROBES
-+  // The only references into the block: the status handshake between u_link and u_ring, and
-+  // the ring's snapshot register, which takes the torn word.
++  // The only references into the block: the status handshake between u_link and u_ring, the
++  // ring's snapshot register, which takes the torn word, and the configuration handshake, which
++  // is only counted.
 +  `define PROBE_STS_REQ  dut.sts_req
 +  `define PROBE_STS_ACK  dut.sts_ack
 +  `define PROBE_STS_DATA dut.sts_data
 +  `define PROBE_SNAPSHOT dut.u_ring.snapshot
++  `define PROBE_CFG_REQ  dut.cfg_req
++  `define PROBE_CFG_ACK  dut.cfg_ack
 +
 +  // DUT PORTS
 +  logic         core_clk = 1'b0;
@@ -81,11 +84,23 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +  localparam int RESET_PULSE_CYCLES = 3;
 +  localparam int NOMINAL_RING_PERIOD = 10;
 +  localparam int CAPTURE_DELAY_EDGES = 24;   // three status handshakes at any ring rate
-+  localparam realtime WATCHDOG_NS = 4.0e6;
++  localparam int UPDATE_EDGES_MAX = 6;
++  localparam longint WATCHDOG_CYCLES = 4_000_000;
 +
++  // One trial. Periods, offsets and widths are in core cycles.
++  typedef struct {
++    realtime core_period;   // ns
++    int      ring_period;   // across the reset
++    bit      slow_window;   // ring_period only from shortly before the cut until the first new snapshot
++    int      held_edges;    // ring edges that have taken the request when it is cut
++    int      update_edges;  // ring_update on this edge before the cut, counting the cut edge as 1, or 0
++    int      offset;        // from the ring edge that took the request to core_rst_n
++    int      width;
++    int      restart;       // from the release to the ring's next edge, or -1 with the ring running
++  } plan_t;
++
++  plan_t   plan[$];
 +  string   run_name = "";
-+  bit      ring_stops = 1'b0;
-+  int      stop_edges = 0;
 +  realtime window_ns = 0.1;
 +  seed_t   link_seed;
 +  string   trial_label = "bring-up";
@@ -104,12 +119,15 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +
 +  // CLOCKS
 +  // One process drives core_clk and ring_clk, so every ring_clk edge lands in the time step of
-+  // a core_clk edge. The ring period is a whole, even number of core cycles.
-+  longint core_edge = 0;
-+  int     ring_period = NOMINAL_RING_PERIOD;
-+  bit     ring_running = 1'b1;
-+  longint ring_rise_edge = 5;
-+  longint ring_fall_edge = -1;
++  // a core_clk edge. The ring period is a whole number of core cycles, and a new period takes
++  // effect at the next rising edge. The lane clocks scale with core_clk to keep the link's
++  // rate ratios at any core_period.
++  realtime core_period = 1.0;
++  longint  core_edge = 0;
++  int      ring_period = NOMINAL_RING_PERIOD;
++  bit      ring_running = 1'b1;
++  longint  ring_rise_edge = 5;
++  longint  ring_fall_edge = -1;
 +
 +  initial begin : clocks
 +    forever begin
@@ -121,31 +139,35 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +        ring_fall_edge = core_edge + longint'(ring_period / 2);
 +        ring_rise_edge = core_edge + longint'(ring_period);
 +      end
-+      #0.5;
++      #(core_period / 2.0);
 +      core_clk = 1'b0;
-+      #0.5;
++      #(core_period / 2.0);
 +    end
 +  end
 +
 +  initial begin : lane01_clock
-+    #0.3;
++    #(0.3 * core_period);
 +    forever begin
 +      lane01_clk = 1'b1;
-+      #1.0;
++      #(core_period);
 +      lane01_clk = 1'b0;
-+      #1.0;
++      #(core_period);
 +    end
 +  end
 +
 +  initial begin : lane2_clock
-+    #0.7;
++    #(0.7 * core_period);
 +    forever begin
 +      lane2_clk = 1'b1;
-+      #0.8;
++      #(0.8 * core_period);
 +      lane2_clk = 1'b0;
-+      #0.8;
++      #(0.8 * core_period);
 +    end
 +  end
++
++  function automatic realtime cycles(real count);
++    return count * core_period;
++  endfunction
 +
 +  // SENDER
 +  bit sending = 1'b0;
@@ -161,7 +183,7 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +
 +  always @(posedge core_clk) begin
 +    if (tl_valid === 1'b1 && core_rst_n === 1'b1) accepted++;
-+    #0.2;
++    #(cycles(0.2));
 +    tl_valid = 1'b0;
 +    if (core_rst_n && sending && credits > 0 && rng_chance(0.5)) begin
 +      tl_valid = 1'b1;
@@ -181,13 +203,24 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +  realtime reset_time = -1.0;
 +  realtime release_time = -1.0;
 +  longint  release_edge = 0;
++  logic    request_at_reset;
++  logic    acknowledge_at_reset;
++  logic    request_at_look;
 +
-+  task automatic pulse_core_reset(realtime at);
++  // The core's synchronizer takes cfg_req first on the third core edge after the release.
++  task automatic look_at_request();
++    #(cycles(2.5));
++    request_at_look = `PROBE_CFG_REQ;
++  endtask
++
++  task automatic pulse_core_reset(realtime at, int width);
 +    #(at - $realtime);
 +    core_rst_n = 1'b0;
 +    reset_time = $realtime;
-+    repeat (RESET_PULSE_CYCLES) @(posedge core_clk);
-+    #0.25;
++    request_at_reset = `PROBE_CFG_REQ;
++    acknowledge_at_reset = `PROBE_CFG_ACK;
++    repeat (width) @(posedge core_clk);
++    #(cycles(0.25));
 +    core_rst_n = 1'b1;
 +    release_time = $realtime;
 +    release_edge = core_edge;
@@ -284,10 +317,19 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +    return found;
 +  endfunction
 +
++  function automatic realtime last_load_before(realtime t);
++    for (int i = load_at.size() - 1; i >= 0; i--)
++      if (load_at[i] < t) return load_at[i];
++    return -1.0;
++  endfunction
++
 +  // sampling edges
 +  realtime ring_rise_time = -1.0;
 +  realtime sample_time = -1.0;
++  realtime sample_at[$];
++  realtime request_time = -1.0;
 +  int      ring_edges = 0;
++  int      update_seen_edge = 0;
 +  int      request_edge = 0;
 +  int      sampling_edges = 0;
 +  int      early_answers = 0;     // on the first ring edge after sts_req rose
@@ -295,16 +337,27 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +  always @(posedge ring_clk) begin
 +    ring_rise_time = $realtime;
 +    ring_edges++;
++    if (ring_update === 1'b1) update_seen_edge = ring_edges;
 +  end
 +
-+  always @(posedge `PROBE_STS_REQ) request_edge = ring_edges;
++  always @(posedge `PROBE_STS_REQ) begin
++    request_edge = ring_edges;
++    request_time = $realtime;
++  end
 +
 +  always @(posedge `PROBE_STS_ACK) begin
 +    sample_time = ring_rise_time;
++    sample_at.push_back(sample_time);
 +    sampling_edges++;
 +    if (ring_edges - request_edge <= 1) early_answers++;
-+    judge_sampling_edge(sample_time);
++    judge_sampling_edge(sample_time, ring_edges - request_edge - 1, request_time);
 +  end
++
++  function automatic realtime first_sample_after(realtime t);
++    realtime found = -1.0;
++    for (int i = sample_at.size() - 1; i >= 0 && sample_at[i] > t; i--) found = sample_at[i];
++    return found;
++  endfunction
 +
 +  // index of a change within the window of the edge, or -1
 +  function automatic int change_near(realtime edge_at, realtime times[$], realtime window);
@@ -335,6 +388,7 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +
 +  // hazards
 +  int      hazards = 0;
++  int      unordered = 0;
 +  realtime hazard_time = -1.0;
 +  status_t hazard_old;
 +  status_t hazard_new;
@@ -342,11 +396,23 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +  realtime hazard_new_at;
 +  status_t torn_word;
 +
-+  task automatic judge_sampling_edge(realtime edge_at);
++  // A sampling edge must answer a request that rose after the last load and passed the ring's
++  // two synchronizer flops first. An edge that does not is ordered only by the clock ratio,
++  // even where no load falls within the window at this ratio. A sample on a load is left to the
++  // capture check.
++  task automatic judge_sampling_edge(realtime edge_at, int edges_since_request, realtime requested);
 +    int i;
++    realtime loaded = last_load_before(edge_at);
 +    #((window_ns > 0.0 ? window_ns : 0.0) + 0.001);
 +    i = change_near(edge_at, change_time, window_ns);
-+    if (i < 0 || $isunknown(change_before[i])) return;
++    if (i < 0 || $isunknown(change_before[i])) begin
++      if (loaded >= 0.0 && (requested <= loaded || edges_since_request < 2)) begin
++        unordered++;
++        fail($sformatf("unordered sample on the ring edge at %t (%s): the snapshot was loaded at %t and the last status request rose at %t, with %0d ring edges between that rise and the sample",
++                       edge_at, trial_label, loaded, requested, edges_since_request > 0 ? edges_since_request : 0));
++      end
++      return;
++    end
 +    hazards++;
 +    hazard_time = edge_at;
 +    hazard_old = change_before[i];
@@ -432,62 +498,142 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +      fail($sformatf("%s: no traffic on the link within %0.0f ns", trial_label, timeout));
 +  endtask
 +
-+  // TRIALS
++  // CUTS
 +  // A request is cut while the ring holds it in its synchronizer: high for the given number of
 +  // ring edges and not yet acknowledged. Returns the last of those edges, or -1.
 +  localparam int CUT_ATTEMPTS = 8;
 +
-+  int    trials = 0;
-+  int    trials_on_load = 0;
-+  string offsets_on_load = "";
-+  int    distance_low = 0;
-+  int    distance_high = 0;
++  int missed_predictions = 0;
 +
 +  task automatic find_open_request(int edges, output realtime found);
 +    found = -1.0;
 +    for (int attempt = 0; attempt < CUT_ATTEMPTS && found < 0.0; attempt++) begin
 +      @(posedge `PROBE_STS_REQ);
 +      repeat (edges) @(posedge ring_clk);
-+      #0.1;
++      #(cycles(0.1));
 +      if (`PROBE_STS_REQ === 1'b1 && `PROBE_STS_ACK === 1'b0) found = ring_rise_time;
 +    end
 +  endtask
 +
-+  // Stopped ring: the ring restarts offset core cycles after the reset ends. Running ring: the
-+  // reset begins offset core cycles after the ring edge that took the request.
-+  task automatic trial(int offset, output bit done);
++  // A bare update on the given ring edge. The shift register still holds the configuration of
++  // the last access, so the update writes the same value and starts a configuration handshake.
++  task automatic update_on_edge(int edge_number);
++    wait (ring_edges >= edge_number - 1);
++    @(negedge ring_clk);
++    ring_update = 1'b1;
++    @(negedge ring_clk);
++    ring_update = 1'b0;
++  endtask
++
++  // The status handshake repeats every few ring edges, so the edge that takes the next request
++  // is known two requests ahead, and the update is placed on an edge before it. A request taken
++  // on the edge at which sts_req rises goes to the next edge, because the ring samples first.
++  task automatic find_request_after_update(int update_edges, output realtime found);
++    found = -1.0;
++    for (int attempt = 0; attempt < CUT_ATTEMPTS && found < 0.0; attempt++) begin
++      int first, second, target;
++      @(posedge `PROBE_STS_REQ);
++      first = ring_edges + 1;
++      @(posedge `PROBE_STS_REQ);
++      second = ring_edges + 1;
++      target = second;
++      do target += second - first; while (target - update_edges <= ring_edges);
++      fork
++        update_on_edge(target - update_edges + 1);
++      join_none
++      wait (ring_edges >= target);
++      #(cycles(0.1));
++      if (ring_edges == target && request_edge + 1 == target && update_seen_edge == target - update_edges + 1
++          && `PROBE_STS_REQ === 1'b1 && `PROBE_STS_ACK === 1'b0)
++        found = ring_rise_time;
++      else
++        missed_predictions++;
++    end
++  endtask
++
++  // The ring stays at the trial's period until it has sampled the first snapshot loaded after
++  // the reset, then shifts at the nominal rate to keep the run short.
++  task automatic end_slow_window(realtime timeout);
++    realtime deadline = $realtime + timeout;
++    realtime loaded;
++    do begin
++      #(cycles(1));
++      loaded = first_load_after(release_time);
++    end while ((loaded < 0.0 || first_sample_after(loaded) < 0.0) && $realtime < deadline);
++    ring_period = NOMINAL_RING_PERIOD;
++  endtask
++
++  // TRIALS
++  int      trials = 0;
++  int      trials_on_load = 0;
++  string   offsets_on_load = "";
++  int      distance_low = 0;
++  int      distance_high = 0;
++  int      arrivals = 0;
++  real     arrival_low = 0.0;
++  real     arrival_high = 0.0;
++  int      update_trials [UPDATE_EDGES_MAX+1];
++  int      requests_across = 0;
++  int      acknowledges_across = 0;
++  int      requests_seen_high = 0;
++  int      width_low = 0;
++  int      width_high = 0;
++
++  function automatic string describe_trial(plan_t p);
++    string text = "";
++    if (p.core_period != 1.0) text = $sformatf("core_clk %0.3f ns, ", p.core_period);
++    if (p.update_edges > 0)
++      text = {text, $sformatf("ring period %0d, update on ring edge %0d before the cut, ", p.ring_period, p.update_edges)};
++    if (p.restart >= 0)
++      text = {text, $sformatf("core_rst_n %0d core cycles after the edge for %0d, ring restart %0d core cycles after the release",
++                              p.offset, p.width, p.restart)};
++    else
++      text = {text, $sformatf("core_rst_n %0d core cycles after the edge for %0d, release %0d core cycles after the ring edge",
++                              p.offset, p.width, p.offset + p.width)};
++    return text;
++  endfunction
++
++  task automatic trial(plan_t p, output bit done);
 +    ring_fields_t f;
-+    realtime loaded, first_load, answer, deadline, cut_edge;
++    realtime loaded, first_load, answer, deadline, cut_edge, arrival;
 +    int hazards_before = hazards;
 +    int torn_before = torn_captures;
 +    int distance;
++    int sweep_value;
 +    string first_kind;
 +
 +    done = 1'b0;
++    trial_label = describe_trial(p);
++    core_period = p.core_period;
++    ring_period = p.slow_window ? NOMINAL_RING_PERIOD : p.ring_period;
 +    restart_ring();
-+    wait_traffic(20.0 * ring_period * 100);
-+    find_open_request(ring_stops ? stop_edges : 1, cut_edge);
++    wait_traffic(cycles(20.0 * ring_period * 100));
++    ring_period = p.ring_period;
++    if (p.update_edges > 0) find_request_after_update(p.update_edges, cut_edge);
++    else find_open_request(p.held_edges, cut_edge);
 +    if (cut_edge < 0.0) begin
-+      fail($sformatf("offset %0d: no status request to cut, the ring answered each of %0d on the first ring edge after it rose",
-+                     offset, CUT_ATTEMPTS));
++      fail($sformatf("%s: no status request to cut in %0d attempts", trial_label, CUT_ATTEMPTS));
 +      return;
 +    end
 +
 +    // cut
-+    if (ring_stops) begin
-+      ring_running = 1'b0;
-+      pulse_core_reset(cut_edge + 2.25);
-+      ring_rise_edge = release_edge + longint'(offset);
++    if (p.restart >= 0) ring_running = 1'b0;
++    pulse_core_reset(cut_edge + cycles(p.offset + 0.25), p.width);
++    fork
++      look_at_request();
++    join_none
++    if (p.restart >= 0) begin
++      ring_rise_edge = release_edge + longint'(p.restart);
 +      ring_running = 1'b1;
-+      trial_label = $sformatf("restart %0d core cycles after the release", offset);
-+    end else begin
-+      pulse_core_reset(cut_edge + offset + 0.25);
-+      trial_label = $sformatf("release %0d core cycles after the ring edge", offset + RESET_PULSE_CYCLES);
 +    end
++    if (p.slow_window)
++      fork
++        end_slow_window(cycles(200.0 * p.ring_period));
++      join_none
 +
 +    // the ring's answer, then two captures at once
-+    deadline = $realtime + offset + 40.0 * ring_period;
-+    while (sample_time < reset_time && $realtime < deadline) #1;
++    deadline = $realtime + cycles(p.offset + p.width + (p.restart > 0 ? p.restart : 0) + 40.0 * ring_period);
++    while (sample_time < reset_time && $realtime < deadline) #(cycles(1));
 +    if (sample_time < reset_time) begin
 +      fail($sformatf("%s: the ring never took the cut request", trial_label));
 +      return;
@@ -499,8 +645,8 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +    capture("second capture", f, loaded);
 +
 +    // normal operation again
-+    wait_for(lane0_word_time, release_time, 5000.0 + 40.0 * ring_period, "no lane 0 data after the reset");
-+    wait_traffic(5000.0 + 40.0 * ring_period);
++    wait_for(lane0_word_time, release_time, cycles(5000.0 + 40.0 * ring_period), "no lane 0 data after the reset");
++    wait_traffic(cycles(5000.0 + 40.0 * ring_period));
 +    repeat (CAPTURE_DELAY_EDGES) @(posedge ring_clk);
 +    capture("capture after the link restarted", f, loaded);
 +    if (loaded < release_time)
@@ -520,25 +666,94 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +    if (hazards > hazards_before && torn_captures == torn_before)
 +      fail($sformatf("%s: the ring sampled sts_data as it changed, but no capture showed it", trial_label));
 +
-+    // distance of the answer from the first load after the reset
++    // distance of the answer from the first load after the reset, and that load's arrival
 +    first_load = first_load_after(release_time);
-+    distance = int'(answer - first_load);
++    distance = int'((answer - first_load) / core_period);
 +    if (trials == 0 || distance < distance_low) distance_low = distance;
 +    if (trials == 0 || distance > distance_high) distance_high = distance;
++    if (p.restart < 0) begin
++      arrival = (first_sample_after(first_load) - release_time) / cycles(p.ring_period);
++      if (arrivals == 0 || arrival < arrival_low) arrival_low = arrival;
++      if (arrivals == 0 || arrival > arrival_high) arrival_high = arrival;
++      arrivals++;
++    end
++    if (trials == 0 || p.width < width_low) width_low = p.width;
++    if (trials == 0 || p.width > width_high) width_high = p.width;
++    update_trials[p.update_edges]++;
++    if (request_at_reset === 1'b1) requests_across++;
++    if (request_at_reset === 1'b1 && acknowledge_at_reset === 1'b1) acknowledges_across++;
++    if (request_at_look === 1'b1) requests_seen_high++;
 +    trials++;
++    sweep_value = p.restart >= 0 ? p.restart : p.offset + p.width;
 +    if (hazards > hazards_before) begin
 +      trials_on_load++;
-+      offsets_on_load = {offsets_on_load, offsets_on_load == "" ? "" : " ", $sformatf("%0d", offset)};
++      offsets_on_load = {offsets_on_load, offsets_on_load == "" ? "" : ", ",
++                         $sformatf("%s %0d", p.restart >= 0 ? "restart" : "release", sweep_value)};
 +    end
 +    note($sformatf("TRIAL %s: sampling edge %0d core cycles from the first load after the reset, first capture %s",
 +                   trial_label, distance, first_kind));
 +    done = 1'b1;
 +  endtask
 +
++  // PLANS
++  function automatic plan_t cut(realtime core_ns, int period, int held, int offset, int width, int restart);
++    plan_t p;
++    p.core_period = core_ns;
++    p.ring_period = period;
++    p.slow_window = 1'b0;
++    p.held_edges = held;
++    p.update_edges = 0;
++    p.offset = offset;
++    p.width = width;
++    p.restart = restart;
++    return p;
++  endfunction
++
++  // Steady slow ring. The release point, offset plus width, is swept in single core cycles up to
++  // 2 * period - 30, and in steps of four beyond. Near 2 * period - 52 a load at the end of the
++  // reset wait meets the ring's sample of the cut request two ring edges after the cut. There
++  // every update edge from 4 to 6 is run, because these leave the core's acknowledge from before
++  // the reset in flight or in the ring's synchronizer. Elsewhere the update edge, the offset and
++  // the width up to 40 are spread across the sweep.
++  function automatic void plan_update_slow();
++    int periods[4] = '{27, 33, 40, 46};
++    foreach (periods[i]) begin
++      int period = periods[i];
++      for (int release_at = 1; release_at <= 2 * period + 8 && release_at < period + 40; release_at++) begin
++        int low = release_at > 40 ? release_at - 40 : 0;
++        int high = release_at - 1 < period - 1 ? release_at - 1 : period - 1;
++        int first = 1 + (release_at + i) % UPDATE_EDGES_MAX;
++        int last = first;
++        if (release_at > 2 * period - 30 && release_at % 4 != 0) continue;
++        if (release_at >= 2 * period - 55 && release_at <= 2 * period - 49) begin
++          first = 4;
++          last = 6;
++        end
++        for (int update = first; update <= last; update++) begin
++          plan_t p = cut(1.0, period, 1, low + (release_at * 7 + period) % (high - low + 1), 0, -1);
++          p.slow_window = 1'b1;
++          p.update_edges = update;
++          p.width = release_at - p.offset;
++          plan.push_back(p);
++        end
++      end
++    end
++  endfunction
++
++  // Ring gated after the edge that took the request and restarted at about 100 MHz. The restart
++  // is swept in single core cycles, with the update edge, the offset within the ring period and
++  // the width spread across it.
++  function automatic void plan_update_gated(realtime core_ns);
++    int period = int'(10.0 / core_ns);
++    for (int restart = 1; restart <= 80; restart++) begin
++      plan_t p = cut(core_ns, period, 1, (restart * 3) % period, 1 + (restart * 7) % 40, restart);
++      p.update_edges = 1 + restart % UPDATE_EDGES_MAX;
++      plan.push_back(p);
++    end
++  endfunction
++
 +  // RUN CONTROL
 +  initial begin : main
-+    int sweep_first;
-+    int sweep_last;
 +    int window_ps;
 +    $timeformat(-9, 3, " ns", 12);
 +    void'($value$plusargs("run=%s", run_name));
@@ -548,25 +763,27 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +    rng_seed(1);
 +
 +    case (run_name)
-+      "stopped1", "stopped2": begin
-+        ring_stops = 1'b1;
-+        stop_edges = run_name == "stopped1" ? 1 : 2;
-+        sweep_first = 1;
-+        sweep_last = RESET_WAIT_CYCLES + 3 * NOMINAL_RING_PERIOD;
-+      end
++      "stopped1", "stopped2":
++        for (int restart = 1; restart <= RESET_WAIT_CYCLES + 3 * NOMINAL_RING_PERIOD; restart++)
++          plan.push_back(cut(1.0, NOMINAL_RING_PERIOD, run_name == "stopped1" ? 1 : 2, 2, RESET_PULSE_CYCLES, restart));
 +      "slow40", "slow30", "nominal10": begin
-+        ring_period = run_name == "slow40" ? 40 : run_name == "slow30" ? 30 : NOMINAL_RING_PERIOD;
-+        sweep_first = 0;
-+        sweep_last = ring_period - 1;
++        int period;
++        period = run_name == "slow40" ? 40 : run_name == "slow30" ? 30 : NOMINAL_RING_PERIOD;
++        for (int offset = 0; offset < period; offset++)
++          plan.push_back(cut(1.0, period, 1, offset, RESET_PULSE_CYCLES, -1));
++      end
++      "update_slow": plan_update_slow();
++      "update_gated": plan_update_gated(1.0);
++      "update_gated_slow_core": begin
++        plan_update_gated(2.5);
++        plan_update_gated(10.0 / 3.0);
 +      end
 +      default: begin
 +        $display("BENCH FAIL %s: no such run", run_name);
 +        $finish;
 +      end
 +    endcase
-+    note($sformatf("run %s: ring_clk period %0d core cycles, %s, monitor window %0d ps", run_name, ring_period,
-+                   ring_stops ? $sformatf("stopped %0d ring edges after a status request", stop_edges)
-+                              : "running across the reset", window_ps));
++    note($sformatf("run %s: %0d trials, monitor window %0d ps", run_name, plan.size(), window_ps));
 +    if (!monitor_self_test()) begin
 +      $display("BENCH FAIL %s: monitor self-test, a window of %0d ps must flag a change on the sampling edge and none a core cycle away",
 +               run_name, window_ps);
@@ -574,41 +791,54 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +    end
 +
 +    // bring-up
-+    #30;
++    core_period = plan[0].core_period;
++    ring_period = plan[0].slow_window ? NOMINAL_RING_PERIOD : plan[0].ring_period;
++    #(cycles(30));
 +    ring_rst_n = 1'b1;
-+    #10;
++    #(cycles(10));
 +    lane01_rst_n = 1'b1;
 +    lane2_rst_n = 1'b1;
-+    #10;
++    #(cycles(10));
 +    @(posedge core_clk);
-+    #0.25;
++    #(cycles(0.25));
 +    core_rst_n = 1'b1;
 +    release_time = $realtime;
 +    do link_seed = seed_t'(rng_next() >> 20); while (link_seed == '0 || link_seed == RESET_SEED);
 +    configure(1'b1, 1'b1, link_seed);
 +    sending = 1'b1;
-+    wait_traffic(20000.0);
++    wait_traffic(cycles(20000.0));
 +
-+    for (int offset = sweep_first; offset <= sweep_last; offset++) begin
++    foreach (plan[i]) begin
 +      bit done;
-+      trial(offset, done);
++      trial(plan[i], done);
 +      if (!done) break;
 +    end
 +    finish_run();
 +  end
 +
 +  initial begin : watchdog
-+    #(WATCHDOG_NS);
++    #1;
++    while (core_edge < WATCHDOG_CYCLES) #(cycles(1000));
 +    $display("BENCH FAIL %s: watchdog at %t", run_name, $realtime);
 +    $finish;
 +  end
 +
 +  task automatic finish_run();
-+    note($sformatf("SWEEP %s: %0d trials, sampling edge %0d to %0d core cycles from the first load after the reset, on it in %0d (offsets %s)",
++    string updates = "";
++    for (int k = 1; k <= UPDATE_EDGES_MAX; k++)
++      if (update_trials[k] > 0) updates = {updates, updates == "" ? "" : " ", $sformatf("%0d", k)};
++    note($sformatf("SWEEP %s: %0d trials, sampling edge %0d to %0d core cycles from the first load after the reset, on it in %0d (%s)%s%s%s",
 +                   run_name, trials, distance_low, distance_high, trials_on_load,
-+                   offsets_on_load == "" ? "none" : offsets_on_load));
-+    note($sformatf("MONITOR %s: %0d sampling edges, %0d on a change of sts_data, %0d on the first ring edge after a request, %0d loads",
-+                   run_name, sampling_edges, hazards, early_answers, load_at.size()));
++                   offsets_on_load == "" ? "none" : offsets_on_load,
++                   updates == "" ? "" : $sformatf(", update on ring edge %s before the cut", updates),
++                   width_low == width_high ? "" : $sformatf(", reset %0d to %0d core cycles", width_low, width_high),
++                   arrivals == 0 ? "" : $sformatf(", first new snapshot at the ring %0.1f to %0.1f ring cycles after the release",
++                                                  arrival_low, arrival_high)));
++    if (updates != "")
++      note($sformatf("CONFIGURATION %s: request high at the reset in %0d trials, acknowledged before it in %0d, high when the core first takes it after the release in %0d, %0d cuts tried again",
++                     run_name, requests_across, acknowledges_across, requests_seen_high, missed_predictions));
++    note($sformatf("MONITOR %s: %0d sampling edges, %0d on a change of sts_data, %0d unordered, %0d on the first ring edge after a request, %0d loads",
++                   run_name, sampling_edges, hazards, unordered, early_answers, load_at.size()));
 +    note($sformatf("CAPTURES %s: %0d, %0d torn", run_name, captures, torn_captures));
 +    $display("%0d errors", errors);
 +    if (errors == 0) $display("BENCH PASS %s", run_name);
@@ -620,5 +850,7 @@ diff -Nru a/tb/txgb_handshake_tb.sv b/tb/txgb_handshake_tb.sv
 +  `undef PROBE_STS_ACK
 +  `undef PROBE_STS_DATA
 +  `undef PROBE_SNAPSHOT
++  `undef PROBE_CFG_REQ
++  `undef PROBE_CFG_ACK
 +
 +endmodule
