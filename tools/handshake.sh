@@ -16,7 +16,7 @@ mkdir -p "$out"
 report=$out/handshake.txt
 : > "$report"
 
-runs=(stopped1 stopped2 slow40 slow30 nominal10)
+runs=(stopped1 stopped2 slow40 slow30 nominal10 update_slow update_gated update_gated_slow_core)
 
 fail_setup() {
   echo "FAIL handshake: $1" | tee -a "$report"
@@ -70,11 +70,11 @@ for run in "${runs[@]}"; do
   last=$(grep -v -e '^\s*$' "$log" | tail -1 || true)
   sweep=$(grep -o "SWEEP $run: .*" "$log" | head -1 || true)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS $run" ] && ! grep -q "BENCH FAIL" "$log"; then
-    printf 'PASS %-9s %5s s  %s\n' "$run" "$seconds" "${sweep#SWEEP $run: }" >> "$report"
+    printf 'PASS %-22s %5s s  %s\n' "$run" "$seconds" "${sweep#SWEEP $run: }" >> "$report"
   else
     verdict=$(grep -m1 "BENCH FAIL" "$log" || echo "${last:-no output}")
     [ $status -ne 124 ] || verdict="timed out after ${HANDSHAKE_TIMEOUT:-300} s"
-    printf 'FAIL %-9s %5s s  exit %d: %s\n' "$run" "$seconds" "$status" "$verdict" >> "$report"
+    printf 'FAIL %-22s %5s s  exit %d: %s\n' "$run" "$seconds" "$status" "$verdict" >> "$report"
     failed=$((failed + 1))
   fi
 done
