@@ -233,12 +233,12 @@ of both releases that ECO 1 does not change. E5 came from writing the bench.
        fault.
      - minor
      - None in ECO 1, which covers ``credit_errors`` alone. At the specified
-       100 MHz ``ring_clk`` the fault cannot occur. The interface states the
-       limit.
-       A later change could wait for the ring's acknowledge to fall before
-       the first load.
-     - not covered: no bench run stops ``ring_clk`` across ``core_rst_n``
-       with a status handshake under way (open)
+       100 MHz ``ring_clk`` the fault cannot occur. ECO 2 (release 1.4)
+       fixes it: the first load after the reset also waits for a
+       configuration copy that began after the reset.
+     - the status-handshake bench of ECO 2, with ``ring_clk`` stopped and
+       slow, which fails on releases 1.2 and 1.3; sign-off's fault
+       ``eco2_status_early``
    * - E5
      - The specification left it implied that a dropped transfer returns no
        credit, and did not say that one snapshot takes all its fields on one
@@ -247,3 +247,72 @@ of both releases that ECO 1 does not change. E5 came from writing the bench.
      - Both stated in the interface.
      - bench test ``saturate`` checks that no credit returns while transfers
        are dropped and that the other counters stand still
+
+ECO 2
+-----
+
+The change that makes the first status load after ``core_rst_n`` wait for a
+configuration copy (TXGB interface, section Status after a core reset in ECO
+2) was given, with the specification and the RTL patch alone, to a reviewer
+who had no part in it. The reviewer worked the handshakes in a small event
+model of the interface text, over core periods of 1 to 4 ns, ring periods of
+10 to 100 ns, reset widths and ring updates before and after the reset. The
+findings were then run on the RTL in the status-handshake bench, which was
+written from the specification by someone other than the RTL's author. E9
+came from writing that bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E6
+     - A ring update two edges before ``core_rst_n`` leaves the configuration
+       request, and the core's acknowledge, in flight across the reset. If
+       the core took a copy from that request, the copy would end one ring
+       edge before the ring samples the cut status request, and the reviewer's
+       model tore a capture at ring periods of 27 to 46 ns. The interface did
+       not say what the core does with such a request, and the ECO's argument
+       rested on it.
+     - minor
+     - None in the RTL, which acknowledges a request already high after the
+       reset without a copy and keeps asking. Interface, section Handshakes,
+       now states that rule, and the argument in section Status after a core
+       reset in ECO 2 and the patch comment use it.
+     - handshake bench runs ``update_slow``, ``update_gated`` and
+       ``update_gated_slow_core``: 495 trials, none torn. A copy of the RTL
+       that takes the stale copy fails all three.
+   * - E7
+     - The interface, section Credit errors in ECO 1, still said that the
+       first snapshot after ``core_rst_n`` is loaded when the 48-cycle wait
+       ends.
+     - minor
+     - The sentence names releases 1.2 and 1.3, and points to the ECO 2
+       section for release 1.4.
+     - handshake bench run ``nominal10`` measures the first new snapshot at
+       the ring 11.8 to 13.5 ring cycles after the reset ends
+   * - E8
+     - The ECO 2 table said that with ``ring_clk`` stopped for good releases
+       1.2 and 1.3 load snapshots. They load one and hold it.
+     - minor
+     - Table row corrected.
+     - text only
+   * - E9
+     - In releases 1.2 and 1.3 a cut request can leave the status handshake
+       one request out of step after ``ring_clk`` runs again. The ring then
+       answers each request on the first edge after it rises, from the value
+       its synchronizer still holds, until a ring reset.
+     - minor
+     - ECO 2 removes it: the bench counts such early answers, 2,721 in run
+       ``stopped1`` on release 1.2 and none on release 1.4.
+     - counted by the bench, not checked as a failure (open)
+
+The reviewer also asked whether ``wait_done`` stays high. It does not: it
+falls for 16 or 12 core cycles at each link start and stop. ``status_open``
+holds once set, so one cycle with all three terms true is enough, and every
+trial of the handshake bench sees snapshots resume after the reset.
+

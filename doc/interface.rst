@@ -464,8 +464,8 @@ acknowledge is seen low.
    * - ``core_rst_n`` ends with ``ring_clk`` at 100 MHz
      - first snapshot loaded 48 core cycles after the reset ends
      - first snapshot loaded when both the reset wait and the configuration
-       copy have ended. It reaches the ring about ten ring cycles after the
-       reset ends.
+       copy have ended. The ring samples it 12 to 14 ring cycles after the
+       reset ends, against 7 to 9 in release 1.3.
    * - ``core_rst_n`` cuts a status handshake short with ``ring_clk``
        stopped, or below 38 MHz
      - the ring can sample the snapshot while the core loads a new one, so a

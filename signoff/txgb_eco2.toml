@@ -10,13 +10,13 @@ gds = "build/eco2/gds/txgb.gds"
 # The spare-cell base of release 1.3 is the start. The change rewires two
 # spare gates and one AOI21 in metal, so the base layers stay as they are. The
 # spares' clocks are not used, so the clock trees need no exception.
-# The three nets that the gates join have wires on M1 to M4 with V1 to V3,
-# which the change removes, and the new wires are routed on M2 to M4, so these
-# seven masks may change and no other.
+# The three nets that the gates join, and the kit's tie nets, have wires on M1
+# to M4 with V1 to V3, which the change removes, and the new wires are routed on
+# M2 to M4, so those seven masks may change. Every layer above them is held.
 [frozen]
 start = "build/spares/eco/txgb_eco.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # TARGETS
 # Written from the planned change before its first sign-off run: no cell is
