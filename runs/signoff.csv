@@ -37,3 +37,41 @@ txgb_eco1,setup_slack_ns,0.001031
 txgb_eco1,synth_cells,31785
 txgb_eco1,timed_endpoints,31459
 txgb_eco1,wire_length_um,246385
+txgb_eco2,bench_coded_gbps,120
+txgb_eco2,bench_cycles,2823
+txgb_eco2,bench_latency_spread_ns,1.952
+txgb_eco2,bench_latency_worst_pin_ns,24.471
+txgb_eco2,bench_latency_worst_rtl_ns,23.971
+txgb_eco2,cell_area_um2,5726.75
+txgb_eco2,core_area_um2,13295.2
+txgb_eco2,die_area_um2,14375.3
+txgb_eco2,excepted_endpoints,4080
+txgb_eco2,exceptions,38
+txgb_eco2,hold_slack_ns,0.001021
+txgb_eco2,max_delays_ns,19.6
+txgb_eco2,multicycles,-1
+txgb_eco2,period_ns,1
+txgb_eco2,power_mw,87.6025
+txgb_eco2,setup_slack_ns,0.001031
+txgb_eco2,synth_cells,32090
+txgb_eco2,timed_endpoints,31459
+txgb_eco2,wire_length_um,246914
+txgb_spares,bench_coded_gbps,120
+txgb_spares,bench_cycles,2823
+txgb_spares,bench_latency_spread_ns,1.952
+txgb_spares,bench_latency_worst_pin_ns,24.471
+txgb_spares,bench_latency_worst_rtl_ns,23.971
+txgb_spares,cell_area_um2,5726.75
+txgb_spares,core_area_um2,13295.2
+txgb_spares,die_area_um2,14375.3
+txgb_spares,excepted_endpoints,4080
+txgb_spares,exceptions,38
+txgb_spares,hold_slack_ns,0.001021
+txgb_spares,max_delays_ns,19.6
+txgb_spares,multicycles,-1
+txgb_spares,period_ns,1
+txgb_spares,power_mw,87.6023
+txgb_spares,setup_slack_ns,0.001031
+txgb_spares,synth_cells,31785
+txgb_spares,timed_endpoints,31459
+txgb_spares,wire_length_um,246839
