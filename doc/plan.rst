@@ -767,8 +767,9 @@ adds one load to one leaf net, and its sign-off then measures that leaf's
 skew.
 
 Spare flops are not scan flops and join no chain. The scan check lists the
-flops of the netlist that no chain holds, and passes only if every one of
-them is a spare. The four-state reset check simulates the RTL, which has no
+flops of the netlist that no chain holds, and passes only if each of them is
+a spare or a stage of a reset synchronizer, whose asynchronous reset leaves it
+without a scan twin. The four-state reset check simulates the RTL, which has no
 spare cells, so it counts no spare flop.
 
 Floorplan

@@ -145,14 +145,16 @@ def prepare(args):
             probes.append((chain, position, inverted, name))
 
     # FLOPS OUTSIDE THE CHAINS
-    # Only spare flops of the kit (named spare_*), which have no scan input, may stay out of
-    # every chain. They are counted and named in the report, and any other flop fails.
+    # Only the reset synchronizers' stages, which have an asynchronous reset and so no scan
+    # twin, and the spare flops of the kit (spare_*), which have no scan input, may stay out of
+    # every chain. Both are counted in the report, and any other flop fails.
     chained = {name for entry in chains.values() for name, _ in entry["flops"]}
     outside = sorted(name for name, (cell, _) in instances.items()
                      if re.match(r"S?DFF|SDF", cell) and name not in chained)
-    others = [name for name in outside if not name.startswith("spare_")]
+    others = [name for name in outside if not name.startswith("spare_") and not re.match(r"u_\w+_reset_sync\.", name)]
     if others:
-        fail(f"{len(others)} flops are in no chain and are not spares, such as {others[0]}")
+        fail(f"{len(others)} flops are in no chain and are neither spares nor reset synchronizer stages, "
+             f"such as {others[0]}")
     (work / "outside.txt").write_text("".join(f"{name}\n" for name in outside))
 
     # FLOP PROBES
@@ -233,7 +235,9 @@ def judge(args):
         outside = []
     else:
         outside = outside_file.read_text().split()
-    report.append(f"flops outside every chain: {len(outside)}, all spares of the kit with no scan input")
+    spares = sum(name.startswith("spare_") for name in outside)
+    report.append(f"flops outside every chain: {len(outside) - spares} reset synchronizer stages, "
+                  f"{spares} spares of the kit")
     report.append("")
     report += [f"FAIL {line}" for line in failures[:20]]
     report.append(f"{'FAIL' if failures else 'PASS'} scan shift: {len(results)} chains, {flops} flops")
