@@ -752,8 +752,8 @@ inverters serves as one. ``DFFHQNx1`` has no scan input.
   wire. No placed cell moves.
 * Every input is tied low through one of the group's four ``TIELOx1`` cells,
   at most 12 inputs to a tie cell. Every output is left unconnected. Tie nets
-  are routed on M2 to M4 alone, so that freeing a spare touches no mask above
-  M4.
+  are routed on M2 to M4, with M1 and V1 only at the pins, so that freeing a
+  spare touches no mask above M4.
 * Cells are named ``spare_gNN_CELL_K`` and tie nets ``spare_gNN_low_K``, with
   the group ``NN`` numbered from 0 at the south-west, by rows. No other
   object in the design begins with ``spare_``.
