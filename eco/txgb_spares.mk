@@ -35,7 +35,7 @@ SPARES_REPORTS = $(MAKE) --no-print-directory REPORT_DIR=$(SPARES_DIR)/reports F
   FINAL_DEF=$(SPARES_DIR)/eco/txgb_eco.def FINAL_SPEF_SS=$(SPARES_DIR)/eco/txgb_eco_ss.spef \
   FINAL_SPEF_FF=$(SPARES_DIR)/eco/txgb_eco_ff.spef
 
-signoff-spares: spares $(ECO1_SYNTH_DIR)/txgb.v
+signoff-spares: spares $(ECO1_DIR)/synth/txgb.v
 	status=0; \
 	$(SIGNOFF) run signoff/txgb_spares.toml || status=1; \
 	DESIGN=eco/txgb_eco1.json $(SPARES_REPORTS) reports || status=1; \
