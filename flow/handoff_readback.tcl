@@ -92,12 +92,14 @@ if {![llength [all_clocks]]} {
 }
 
 # The resets are bounded by a maximum delay instead of a port delay, and the forwarded
-# clocks leave as clocks, so only these ports may go without one. Unconstrained endpoints
-# are counted and not judged, since case analysis leaves many in shift mode.
+# clocks leave as clocks, so only these ports may go without one. The spare flops of the
+# kit have their clock pins tied, so only they may go without a clock. Unconstrained
+# endpoints are counted and not judged, since case analysis leaves many in shift mode.
 set expected [dict create \
   -no_input_delay [lmap port [get_ports *_rst_n] {get_full_name $port}] \
   -no_output_delay $generated_ports \
-  -no_clock {} -multiple_clock {} -loops {} -generated_clocks {}]
+  -no_clock [lmap pin [get_pins -quiet spare_*/CLK] {get_full_name $pin}] \
+  -multiple_clock {} -loops {} -generated_clocks {}]
 lappend lines "" [format "%-26s %6s %9s" "check_setup" listed expected]
 dict for {check names} $expected {
   with_output_to_variable text [list check_setup -verbose $check]
