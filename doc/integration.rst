@@ -14,9 +14,9 @@ It has one supply pair, ``VDD`` and ``VSS``, in a single voltage domain.
 
 The behaviour behind these notes is in the TXGB specification and the TXGB
 interface. Figures taken from a run name the run, and the run records hold the
-reports. The block is not signed off. Release 1.1 (run r14) and release 1.2
-(run r16) end with SIGNOFF OPEN, and in both the only open check is the mutant
-bar of the testbench.
+reports. The block is not signed off. Release 1.1 (run r14), release 1.2
+(run r16) and releases 1.3 and 1.4 (run r19) end with SIGNOFF OPEN, and in
+each the only open check is the mutant bar of the testbench.
 
 =============================  ===========================================  ========
 item                           figure                                       run
@@ -570,6 +570,38 @@ holds for both releases. ``ring_clk`` must keep running at 38 MHz or more
 across a ``core_rst_n``, or the first capture after that reset must be
 ignored, because a status handshake cut short by the reset can otherwise let
 the ring take a snapshot while it changes (TXGB design review, E4).
+
+Releases 1.3 and 1.4
+--------------------
+
+Release 1.3 is release 1.2 with the spare-cell kit of the TXGB specification
+(section Spare cells) in its free sites. It changes nothing at the ports. Its
+views come from ``make handoff-spares`` in ``build/spares/handoff``.
+
+Release 1.4 is release 1.3 with ECO 2, a metal-only change: after
+``core_rst_n`` the first status snapshot waits for a configuration copy that
+began after the reset (TXGB interface, section Status after a core reset in
+ECO 2). Its views come from ``make handoff-eco2`` in ``build/eco2/handoff``.
+
+* ECO 2 changes the masks M1, V1, M2, V2, M3, V3 and M4. Every base layer and
+  every layer from V4 to M9 equal release 1.3's, by sign-off's frozen check.
+* Against release 1.2's views (r19): the LEF's pins and routing-layer
+  obstructions are equal, and only its implant-layer obstructions differ,
+  where the spare cells stand. The SDC constraints are equal; the ring
+  ports' delays name another ring register as the one of mean clock
+  arrival. The Liberty models have the same arcs, 41.77 um2 more area and
+  values within 0.63 ps at SS (0.38 ps at TT, 0.26 ps at FF).
+* The netlist has 375 more cells, named ``spare_*``. Two of them,
+  ``spare_g14_nand2_1`` and ``spare_g14_nor2_1``, carry ECO 2's logic, and
+  the rest drive nothing. The hand-off read-back lets only the spare flops'
+  tied clock pins go without a clock.
+* The 30 spare flops are not in the scan chains, which keep release 1.1's
+  order and length. Capture patterns must be made again for the new cells.
+* ``ring_clk`` may now stop, or run slow, across ``core_rst_n``: the first
+  capture after the reset is valid. It shows the snapshot from before the
+  reset until the first new one reaches the ring, 12 to 14 ring cycles after
+  the reset ends at 100 MHz. With releases 1.2 and 1.3 the limit of 38 MHz
+  stands (TXGB design review, E4).
 
 Known weaknesses
 ----------------

@@ -190,3 +190,30 @@ forwarded-clock windows are not meaningful (see the records).
      - 0 over real tracks
      - 0
      - 13,295 core, 5,685 cells
+   * - r17
+     - ``3355621``
+     - spare-cell stage on release 1.2's routed database (six trials), first sign-off runs: FAIL on frozen clock_tree (spare flops), mutants, record, then a stale GDS; 375 cells added, 60 tie nets rerouted, 0 moved
+     - +48.7 (sign-off, func SS); lane windows +1.16
+     - 0
+     - +8.5 (FF); lane windows +1.02
+     - 0 over real tracks (60 tie nets)
+     - 0
+     - 13,295 core, 5,727 cells (+41.8)
+   * - r18
+     - ``3355621``
+     - ECO 2, metal only, on the spare-cell base: handshake bench first (fails on release 1.2), review, stage; first sign-off FAIL on frozen layers (key misread) and mutants; 0 cells added, 6 nets rerouted, masks M1 to M4
+     - +48.7 (sign-off, func SS); lane windows +1.16
+     - 0
+     - +8.5 (FF); lane windows +1.02
+     - 0 over real tracks (6 nets)
+     - 0
+     - 13,295 core, 5,727 cells
+   * - r19
+     - ``3355621``, ``a1fa30b``
+     - releases 1.3 and 1.4 from a clean checkout: make signoff OPEN for release 1.1, the base and ECO 2; both release runs FAIL on mutants (25 of 30) alone; check-model-eco2 FAIL on ``ring_capture``
+     - +48.7 (sign-off, func SS); lane windows +1.16
+     - 0
+     - +8.5 (FF); lane windows +1.02
+     - 0 over real tracks
+     - 0
+     - 13,295 core, 5,727 cells
