@@ -169,6 +169,48 @@ From r19's sign-off of the base::
      - 24.471, 1.952 ns
      - 24.471, 1.952 ns
 
+Worst slack in each mode and corner, from sign-off (r16 for release 1.2,
+r19 for release 1.3). The func figures are the lane windows at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, release 1.2 (ps)
+     - setup, release 1.3 (ps)
+     - hold, release 1.2 (ps)
+     - hold, release 1.3 (ps)
+   * - func SS
+     - +1.159 (registers +48.73)
+     - +1.159 (registers +48.71)
+     - +1.021
+     - +1.021
+   * - func TT
+     - +1.083
+     - +1.083
+     - +6.373
+     - +6.373
+   * - func FF
+     - +1.031
+     - +1.031
+     - +8.441
+     - +8.441
+   * - shift SS
+     - +378.42
+     - +378.39
+     - +17.55
+     - +17.55
+   * - shift TT
+     - +531.38
+     - +531.36
+     - +11.55
+     - +11.55
+   * - shift FF
+     - +613.38
+     - +613.36
+     - +8.46
+     - +8.46
+
 Func slack in every corner is equal to release 1.2's, the lane windows
 included. Shift setup is 0.04 ps lower at SS (``ring_shift`` into the ring,
 near groups 10 to 14), and hold is unchanged (r19, section Timing).

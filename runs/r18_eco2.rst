@@ -177,3 +177,49 @@ From r19's sign-off of ECO 2::
      -
      - setup +501.5 ps at SS (``wait_count[0]`` to ``status_open``),
        hold +65.6 ps at FF (``cfg_ack`` to ``status_open``)
+
+Worst slack in each mode and corner, from sign-off (r19). The func figures
+are the lane windows at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, release 1.3 (ps)
+     - setup, release 1.4 (ps)
+     - hold, release 1.3 (ps)
+     - hold, release 1.4 (ps)
+   * - func SS
+     - +1.159 (registers +48.71)
+     - +1.159 (registers +48.71)
+     - +1.021
+     - +1.021
+   * - func TT
+     - +1.083
+     - +1.083
+     - +6.373
+     - +6.373
+   * - func FF
+     - +1.031
+     - +1.031
+     - +8.441
+     - +8.441
+   * - shift SS
+     - +378.39
+     - +378.04
+     - +17.55
+     - +17.55
+   * - shift TT
+     - +531.36
+     - +531.30
+     - +11.55
+     - +11.55
+   * - shift FF
+     - +613.36
+     - +613.27
+     - +8.46
+     - +8.46
+
+Func slack is unchanged, the lane windows included. Shift setup at SS, on
+``ring_shift`` into the ring, is 0.35 ps lower; no cell on that path changed,
+so the loss is the coupling of the new wires.
