@@ -113,7 +113,7 @@ It now lists V4 to M9, which the change must not touch, and ``--only frozen``
 passed 16 of 16 items. The same masks were chosen before the run: M1, V1, M2,
 V2, M3, V3 and M4. The mutants check failed on release 1.2's draw, now in
 ``signoff/pending``. Equivalence with release 1.2's RTL failed on
-``ring_out`` as well as ``status_open``: eqcheck refutes the port with a
+``ring_out`` as well as ``status_open``: the equivalence checker refutes the port with a
 174-frame witness, since a capture shows the snapshot whose load the ECO
 delays, so ``eco2-equiv`` now names both.
 

@@ -191,7 +191,7 @@ pin, spread 1.996 ns), and four single bits moved by 0.1 ps.
 ``make eco2-handshake`` passed its eight runs, and sign-off's fault
 ``eco2_status_early`` failed them with "torn capture". The cone comparison
 found no endpoint changed against the patched synthesis and
-``u_link.status_open`` alone against release 1.2's. eqcheck proved the base
+``u_link.status_open`` alone against release 1.2's. The equivalence checker proved the base
 equal to release 1.2's RTL and ECO 2 equal to the RTL with both patches;
 against release 1.2's RTL ECO 2 differs in ``ring_out`` and
 ``u_link.status_open`` only.
