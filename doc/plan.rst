@@ -655,10 +655,12 @@ database exactly. Each ECO has:
 
 There are two kinds of ECO. A base-layer ECO adds cells in free sites beside
 their loads, so every mask may change. A metal-only ECO adds no cell. It
-rewires spare cells that the base layers already hold, so only the metal and
-via masks that its routes use change, and the frozen table lists them. We
-take a metal-only ECO wherever the fix fits the spare-cell kit below, and fall
-back to a base-layer ECO, with the reason written down, where it does not.
+takes the nearest free spares of the kit below, frees their inputs from their
+tie nets and connects them in metal, so only the metal and via masks that its
+routes use change. Its frozen table keeps the base layers and holds every
+other layer, and the masks that change are chosen before its first sign-off
+run. We take a metal-only ECO wherever the fix fits the kit, and fall back to
+a base-layer ECO, with the reason written down, where it does not.
 
 .. list-table::
    :header-rows: 1
