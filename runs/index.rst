@@ -209,8 +209,8 @@ forwarded-clock windows are not meaningful (see the records).
      - 0
      - 13,295 core, 5,727 cells
    * - r19
-     - ``3355621``, ``a1fa30b``
-     - releases 1.3 and 1.4 from a clean checkout: make signoff OPEN for release 1.1, the base and ECO 2; both release runs FAIL on mutants (25 of 30) alone; check-model-eco2 FAIL on ``ring_capture``
+     - ``416e3af`` (``3355621`` for the release runs)
+     - releases 1.3 and 1.4 from a clean checkout: make signoff OPEN for release 1.1, the base and ECO 2 in 58 min; both release runs FAIL on mutants (25 of 30) alone; check-model-eco2 FAIL on ``ring_capture``
      - +48.7 (sign-off, func SS); lane windows +1.16
      - 0
      - +8.5 (FF); lane windows +1.02

@@ -2,17 +2,19 @@ r19: releases 1.3 and 1.4
 =========================
 
 Release 1.3 is release 1.2 with the spare-cell kit (r17), and release 1.4 is
-release 1.3 with ECO 2, made in metal alone (r18). A clean checkout of commit
-``3355621``, with an empty build folder and the locked limits beside it, ran
-``make signoff`` and then the release runs. Two make faults showed up and
-were fixed without a change to any built file, and the checkout was brought
-to commit ``a1fa30b`` for the steps after them:
+release 1.3 with ECO 2, made in metal alone (r18). Both are commit
+``416e3af``. A first clean checkout, of commit ``3355621``, showed two make
+faults, which were fixed without a change to any built file:
 
 * ``make signoff-spares`` stopped at once, on a prerequisite that expanded to
-  ``/txgb.v`` (fixed in ``9a19617``), so the base's part of ``make signoff``
-  was run again on its own;
+  ``/txgb.v`` (fixed in ``9a19617``);
 * ``make handoff-eco2`` failed its read-back on ``check_setup -no_clock`` for
   the 30 spare flops, whose clock pins are tied by design (``855483b``).
+
+That checkout was brought to the fixes for the hand-off views and the release
+runs. A second clean checkout, of commit ``416e3af`` with an empty build
+folder and the locked limits beside it, then ran the whole ``make signoff`` in
+one go.
 
 .. list-table::
    :header-rows: 1
@@ -20,34 +22,29 @@ to commit ``a1fa30b`` for the steps after them:
    * - command
      - wall time
      - verdict
-   * - ``make signoff`` (``3355621``)
-     - 42.3 min
-     - release 1.1: SIGNOFF OPEN, 28 checks pass, mutants open; base: not
-       run (make fault above); ECO 2: SIGNOFF OPEN, 30 checks pass, mutants
-       open; handshake bench 8 of 8 runs pass; cones and both equivalence
-       runs pass; own checks of release 1.1 and ECO 2 pass
-   * - ``make signoff-spares`` (``a1fa30b``)
-     - 15.2 min
-     - base: SIGNOFF OPEN, 30 checks pass (frozen and goals among them),
-       mutants open; own checks pass; equivalence with release 1.2's RTL
-       passes
-   * - ``make handoff-spares``
-     - 1.7 min
-     - every view written and read back
+   * - ``make signoff`` (``416e3af``)
+     - 58.2 min
+     - exit 0. Release 1.1: SIGNOFF OPEN, 28 checks pass. Base: SIGNOFF
+       OPEN, 30 checks pass. ECO 2: SIGNOFF OPEN, 30 checks pass. The
+       mutants bar is open in all three, and every own check of each passes.
+       The handshake bench passes 8 of 8 runs, and the cones and the three
+       equivalence runs pass.
    * - ``make handoff-eco2``, ``make check-model-eco2`` (``855483b``)
      - not timed
      - every view written and read back; model check FAIL on
        ``ring_capture`` hold alone (15.1 ps at SS, 9.5 ps at FF), as in
        releases 1.1 and 1.2
-   * - ``signoff run signoff/txgb_eco2.toml --release``
+   * - ``make handoff-spares`` (``a1fa30b``)
+     - 1.7 min
+     - every view written and read back
+   * - ``signoff run signoff/txgb_eco2.toml --release`` (``3355621``)
      - 10.7 min
      - SIGNOFF FAIL, 30 checks pass, mutants fail
-   * - ``signoff run signoff/txgb_spares.toml --release``
+   * - ``signoff run signoff/txgb_spares.toml --release`` (``3355621``)
      - 8.7 min
      - SIGNOFF FAIL, 30 checks pass, mutants fail
 
-With the base's part, ``make signoff`` would take about 58 minutes. Every
-final DEF came out byte for byte as before: release 1.1 as r14
+In both checkouts every final DEF came out byte for byte as before: release 1.1 as r14
 (sha256 ``1cd1bdb4...``), release 1.2 as r16 (``6b7deb88...``), and the base
 and ECO 2 as the last trials of r17 (``b8636ec7...``) and r18
 (``373a7cd2...``).
