@@ -132,3 +132,19 @@ $(ECO2_EQ_DIR)/released.txt: $(ECO2_DIR)/eco/txgb_eco.v $(ECO1_SYNTH_DIR)/txgb.v
 	python3 tools/equiv_differs.py $(ECO2_EQ_DIR)/released/report.json $(ECO2_EQ_DIR)/released/inputs/ref.v \
 	  'u_link.status_open,ring_out' $@.new
 	mv $@.new $@
+
+# RELEASE 2.0 TOOL STEPS
+# The compact level's placed netlist against the RTL with both patches, as for release 1.1's
+# placed netlist. Its spare cells drive nothing.
+COMPACT_EQ_DIR := $(COMPACT_DIR)/eqcheck
+
+.PHONY: compact-equiv
+
+compact-equiv: $(COMPACT_EQ_DIR)/placed.pass
+
+$(COMPACT_EQ_DIR)/placed.pass: $(COMPACT_DIR)/place/txgb_placed.v $(ECO2_SYNTH_DIR)/txgb.v tools/equiv.sh
+	rm -f $@
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
+	  EQ_NETLIST=$(COMPACT_DIR)/place/txgb_placed.v EQ_REMOVE=scan_out EQ_WORK=$(COMPACT_EQ_DIR)/placed \
+	  EQ_STAGES=$(ECO2_SYNTH_DIR)/stages tools/equiv.sh $(ECO2_RTL)
+	touch $@

@@ -3,7 +3,7 @@
 LAYPNR ?= laypnr
 LAYOUT_THREADS := 8
 LAYOUT_VERSION = $(shell $(LAYPNR) --version)
-LAYOUT_RUN = BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
+LAYOUT_RUN = BUILD_DIR=$(BUILD) LEVEL=$(LEVEL) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
   $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # Runs one flow script into a log, and shows the end of the log if it fails.
