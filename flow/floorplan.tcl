@@ -92,11 +92,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # MACROS
-# Channels between a macro and its neighbour or the core edge hold a tapped row
-# piece between two halos, with room for the end caps. Macro corners sit on the
-# site and M5 grid in x and on the M4 grid in y, so that their M4 pins meet the
-# routing tracks.
-set channel [expr {2.0 * $macro_halo + $tapped_row_width + $row_end_margin}]
+# The level sets the channels beside the bank and FIFO columns. Macro corners
+# sit on the site and M5 grid in x and on the M4 grid in y, so that their M4
+# pins meet the routing tracks.
 set macro_grid_x 0.432
 set macro_grid_y 0.048
 
@@ -117,8 +115,8 @@ foreach inst $macros {
 # Banks of a column stand just far enough apart for their grids not to meet.
 set bank_width [microns [[[dict get $banks 0] getMaster] getWidth]]
 set bank_height [microns [[[dict get $banks 0] getMaster] getHeight]]
-set west_column [snap_up [expr {$core_x0 + $channel}] $macro_grid_x]
-set east_column [snap_up [expr {$west_column + $bank_width + $channel}] $macro_grid_x]
+set west_column [snap_up [expr {$core_x0 + $bank_channel}] $macro_grid_x]
+set east_column [snap_up [expr {$west_column + $bank_width + $bank_channel}] $macro_grid_x]
 set bank_gap [snap_up [expr {2.0 * $macro_grid_halo}] $macro_grid_y]
 set bank_low [snap_near [expr {$core_centre_y - $bank_height - $bank_gap / 2.0}] $macro_grid_y]
 set bank_high [expr {$bank_low + $bank_height + $bank_gap}]
@@ -132,9 +130,9 @@ place_block [dict get $banks 3] $east_column $bank_low MY
 # the core is tall enough, else a third column beside lane 0.
 set fifo_width [microns [[[dict get $fifo_rams 00] getMaster] getWidth]]
 set fifo_height [microns [[[dict get $fifo_rams 00] getMaster] getHeight]]
-set outer_column [snap_down [expr {$core_x1 - $channel - $fifo_width}] $macro_grid_x]
-set inner_column [snap_down [expr {$outer_column - $channel - $fifo_width}] $macro_grid_x]
-set third_column [snap_down [expr {$inner_column - $channel - $fifo_width}] $macro_grid_x]
+set outer_column [snap_down [expr {$core_x1 - $fifo_channel - $fifo_width}] $macro_grid_x]
+set inner_column [snap_down [expr {$outer_column - $fifo_channel - $fifo_width}] $macro_grid_x]
+set third_column [snap_down [expr {$inner_column - $fifo_channel - $fifo_width}] $macro_grid_x]
 
 set lane0_low [expr {[pin_y lane0_fwd_clk] - $fifo_height / 2.0}]
 set lane1_low [expr {[pin_y lane1_fwd_clk] - $fifo_height / 2.0}]
@@ -189,6 +187,15 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 set scan_step swap
 source $flow_dir/scan.tcl
 
+# SPARE CELLS
+# Where the level has a kit grid, its groups go in before placement, after the
+# flop swap, so that the spare flops join no chain.
+set spare_lines {}
+if {[llength $spare_grid]} {
+  set db [ord::get_db]
+  source $flow_dir/spares.tcl
+}
+
 # REPORT
 set report [open $build_dir/floorplan/txgb_floorplan.rpt w]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
@@ -200,6 +207,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set box [$inst getBBox]
   puts $report [format "macro %s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
     [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient]]
+}
+foreach line $spare_lines {
+  puts $report $line
 }
 puts $report [format "runtime_s %.1f" [expr {([clock milliseconds] - $flow_start) / 1000.0}]]
 close $report

@@ -82,10 +82,9 @@ if {"SL" in $layout_flavours} {
 }
 
 # FLOORPLAN
-# The outline was frozen with the RTL, at 52 % utilization of the first
-# synthesis, and is no longer derived from the netlist.
-set die_width 169.56
-set die_height 84.78
+# Outline, channels and spare-cell grid belong to the level, txgb for
+# releases 1.0 to 1.4 and txgb_compact for release 2.0.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "txgb"}]
 set core_margin 2.16              ;# die to core, on the row pair and M4 grids
 set site_name asap7sc7p5t
 set macro_halo 2.16
@@ -93,6 +92,7 @@ set tapped_row_width 14.0         ;# shorter row pieces beside a macro get no ta
 set row_end_margin 1.08           ;# end caps of a row piece, rounded up to the row pair
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+source $flow_dir/levels/$level.tcl
 set pin_layer_side M4             ;# west and east edges
 set pin_layer_top M5              ;# north and south edges
 set signal_layers M2-M7           ;# M1 holds the cell pins and rails; M8 and M9 carry power only
