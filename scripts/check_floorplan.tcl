@@ -29,10 +29,23 @@ if {$scan_domains ne {core_clk 9 lane01_clk 1 lane2_clk 1 ring_clk 1} || $scan_c
 }
 
 # OUTLINE AND UTILIZATION
-# Frozen at RTL freeze: die and core in um, and the die area goal.
-set frozen_die {0 0 169.56 84.78}
-set frozen_core {2.16 2.16 167.40 82.62}
-set die_area_goal {14374 14377}
+# Frozen for each level: die and core in um, the die area goal in um2, and the
+# synthesized cells and macros over the core in percent.
+set frozen_outlines {
+  txgb {
+    die {0 0 169.56 84.78} core {2.16 2.16 167.40 82.62} area {14374 14377} utilization 52.0
+  }
+  txgb_compact {
+    die {0 0 158.76 79.38} core {2.16 2.16 156.60 77.22} area {0 12650} utilization 60.0
+  }
+}
+if {![dict exists $frozen_outlines $level]} {
+  error "level $level has no frozen outline"
+}
+set frozen_die [dict get $frozen_outlines $level die]
+set frozen_core [dict get $frozen_outlines $level core]
+set die_area_goal [dict get $frozen_outlines $level area]
+set utilization_goal [dict get $frozen_outlines $level utilization]
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -68,8 +81,8 @@ foreach line [split [read $netlist_channel] "\n"] {
 close $netlist_channel
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $synthesized_area / $core_area}]
-if {abs($utilization - 52.0) > 1.0} {
-  fail [format "synthesized cells and macros fill %.1f %% of the core, not 52 %%" $utilization]
+if {abs($utilization - $utilization_goal) > 1.0} {
+  fail [format "synthesized cells and macros fill %.1f %% of the core, not %.0f %%" $utilization $utilization_goal]
 }
 
 # MACROS
