@@ -3,6 +3,8 @@ NETLIST ?= $(BUILD)/synth/txgb.v
 SDC ?= constraints/txgb_func.sdc
 SHIFT_SDC ?= constraints/txgb_shift.sdc
 OPENROAD ?= openroad
+LEVEL ?= txgb
+COMPACT_DIR := $(BUILD)/compact
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place picture floorplan-picture check check-place check-floorplan ci clean-layout FORCE \
@@ -38,13 +40,14 @@ handoff: $(HANDOFF_VIEWS)
 # The reference model against its cases, the bench on the RTL, the flow through
 # global placement with its checks, equivalence of the placed netlist, the
 # early sign-off of the placed layout, ECO 1's and ECO 2's model and bench on
-# their patched sources, and ECO 2's status-handshake bench. Each sign-off run has its own folder,
-# because a run empties it.
+# their patched sources, ECO 2's status-handshake bench, and the compact level
+# through placement with its checks, early sign-off and equivalence. Each
+# sign-off run has its own folder, because a run empties it.
 SIGNOFF ?= signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: model-check function place check equiv-placed early eco1-model eco1-function eco2-model eco2-function \
-  eco2-handshake
+  eco2-handshake compact-check compact-early compact-equiv
 
 model-check:
 	python3 model/check_model.py
@@ -58,15 +61,17 @@ early: $(BUILD)/place/txgb_placed.def
 # SIGN-OFF
 # Every result from the RTL to the GDS, the sign-off command, and the project's
 # own checks of what it does not measure, for release 1.1, the spare-cell base
-# of release 1.3 and the newest release, 1.4. Release 1.2's layout is built on
-# the way, as the base's start, but its own sign-off (make signoff-eco1) is
-# left out to keep the run near 90 minutes. Each runs whatever the others give.
+# of release 1.3, ECO 2 (release 1.4) and the compact level (release 2.0).
+# Release 1.2's layout is built on the way, as the base's start, but its own
+# sign-off (make signoff-eco1) is left out to keep the run short. Each runs
+# whatever the others give.
 signoff: final
 	status=0; \
 	$(SIGNOFF) run signoff/txgb.toml || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	$(MAKE) --no-print-directory signoff-spares || status=1; \
 	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	exit $$status
 
 clean-layout:
@@ -82,10 +87,10 @@ define content_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $@) changed"; fi
 endef
 
-FLOW_INPUTS := flow/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) $(sort $(wildcard constraints/*.sdc)) \
+FLOW_INPUTS := flow/setup.tcl flow/levels/$(LEVEL).tcl $(sort $(wildcard flow/lib/*.tcl)) $(sort $(wildcard constraints/*.sdc)) \
   tools/layout.mk $(NETLIST)
 
-$(BUILD)/floorplan/txgb_floorplan.sha256: $(FLOW_INPUTS) flow/floorplan.tcl flow/scan.tcl FORCE
+$(BUILD)/floorplan/txgb_floorplan.sha256: $(FLOW_INPUTS) flow/floorplan.tcl flow/scan.tcl flow/spares.tcl FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 
 $(BUILD)/pdn/txgb_pdn.sha256: $(FLOW_INPUTS) flow/pdn.tcl $(BUILD)/floorplan/txgb_floorplan.odb FORCE
@@ -193,6 +198,43 @@ top-trial: $(TRIAL_DIR)/txgb_pair.png
 	done > $(TRIAL_DIR)/summary.txt; \
 	cat $(TRIAL_DIR)/summary.txt; \
 	exit $$status
+
+# RELEASE 2.0, TXGB_COMPACT
+# Release 1.4's function, the sources with both ECOs' patches, laid out afresh on
+# the compact outline. Its stages run in their own build folder with the level's
+# settings and the patched synthesis, so the stamps and databases of txgb stay
+# apart. Own checks read the patched sources through ECO 2's design file.
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_DIR) LEVEL=txgb_compact NETLIST=$(ECO2_SYNTH_DIR)/txgb.v
+
+.PHONY: compact-place compact-check compact-early compact compact-reports signoff-compact handoff-compact \
+  check-model-compact
+
+compact-place: $(ECO2_SYNTH_DIR)/txgb.v
+	$(COMPACT_MAKE) place
+
+compact-check: compact-place
+	$(COMPACT_MAKE) check
+
+compact-early: compact-place
+	$(SIGNOFF) run signoff/txgb_compact.toml --early $(COMPACT_DIR)/place/txgb_placed.def --out $(COMPACT_DIR)/signoff/early
+
+compact: $(ECO2_SYNTH_DIR)/txgb.v
+	$(COMPACT_MAKE) place check final gds
+
+compact-reports: compact
+	DESIGN=eco/txgb_eco2.json $(COMPACT_MAKE) reports
+
+signoff-compact: compact
+	status=0; \
+	$(SIGNOFF) run signoff/txgb_compact.toml || status=1; \
+	$(MAKE) --no-print-directory compact-reports || status=1; \
+	exit $$status
+
+handoff-compact: compact
+	$(COMPACT_MAKE) handoff
+
+check-model-compact: handoff-compact
+	$(COMPACT_MAKE) check-model
 
 include trial/timing.mk
 include scripts/reports.mk
