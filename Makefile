@@ -7,7 +7,7 @@ LEVEL ?= txgb
 COMPACT_DIR := $(BUILD)/compact
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place picture floorplan-picture check check-place check-floorplan ci clean-layout FORCE \
+.PHONY: all synth floorplan pdn place picture floorplan-picture congestion-picture check check-place check-floorplan ci clean-layout FORCE \
   model-check function early cts route eco gds final signoff top-trial
 
 all: place
@@ -130,6 +130,18 @@ $(BUILD)/route/txgb_final.png: $(BUILD)/route/txgb_final_png.sha256
 	  || { tail -30 $(@D)/picture.log; exit 1; }
 	test -s $@
 
+# Where global routing found too few tracks: the route stage's first global
+# route again, with a report after every rip-up round, drawn over the die.
+$(BUILD)/route/congestion/round.rpt: $(BUILD)/cts/txgb_cts.odb scripts/congestion_map.tcl
+	$(call layout_step,scripts/congestion_map.tcl,$(BUILD)/route/congestion_map.log)
+	grep "Overflow" $(BUILD)/route/congestion_map.log | tail -1
+
+$(BUILD)/route/txgb_congestion.png: $(BUILD)/route/congestion/round.rpt scripts/congestion_picture.py
+	$(KLAYOUT_PYTHON) scripts/congestion_picture.py --def $(BUILD)/cts/txgb_cts.def \
+	  --first $(BUILD)/route/congestion/round-1.rpt --last $< --out $@
+
+congestion-picture: $(BUILD)/route/txgb_congestion.png
+
 # Units in colour, macros and pin groups, without wires, for the README.
 $(BUILD)/eco/txgb_floorplan.png: scripts/floorplan_picture.py $(BUILD)/eco/txgb_eco.def
 	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py $(BUILD)/eco/txgb_eco.def $@
@@ -229,6 +241,12 @@ signoff-compact: compact
 	$(SIGNOFF) run signoff/txgb_compact.toml || status=1; \
 	$(MAKE) --no-print-directory compact-reports || status=1; \
 	exit $$status
+
+# Releases 1.4 and 2.0 at one scale, units in colour.
+$(COMPACT_DIR)/txgb_side_by_side.png: scripts/side_by_side_picture.py scripts/floorplan_picture.py \
+    $(ECO2_DIR)/eco/txgb_eco.def $(COMPACT_DIR)/eco/txgb_eco.def
+	$(KLAYOUT_PYTHON) scripts/side_by_side_picture.py $(ECO2_DIR)/eco/txgb_eco.def $(COMPACT_DIR)/eco/txgb_eco.def \
+	  --out $@ --pixels 300
 
 handoff-compact: compact
 	$(COMPACT_MAKE) handoff

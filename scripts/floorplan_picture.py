@@ -39,26 +39,20 @@ def read_sizes(lef_files):
     return sizes
 
 
-def main():
-    def_file, png_file = sys.argv[1], sys.argv[2]
-    pixels = int(os.environ.get("PICTURE_PIXELS", "400"))
+def platform_sizes():
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef"
-    sizes = read_sizes([platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in "R L SL".split()]
-                       + [platform / "fakeregfile_128x64.lef", platform / "fakeregfile_64x64.lef"])
+    return read_sizes([platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in "R L SL".split()]
+                      + [platform / "fakeregfile_128x64.lef", platform / "fakeregfile_64x64.lef"])
 
+
+def draw_def(top, layer, def_file, sizes, dbu, x_offset=0):
+    """Draws one DEF's die, cells by unit, macros and pins into top, shifted east by x_offset."""
     text = Path(def_file).read_text()
-    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    if int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1)) != dbu:
+        raise SystemExit(f"{def_file}: database units differ")
     die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
-
-    layout = db.Layout()
-    layout.dbu = 1.0 / dbu
-    top = layout.create_cell("txgb")
-    layers = {}
-
-    def layer(name):
-        if name not in layers:
-            layers[name] = layout.layer(len(layers) + 1, 0, name)
-        return layers[name]
+    die[0] += x_offset
+    die[2] += x_offset
 
     frame = dbu // 4
     for box in (db.Box(die[0], die[1], die[2], die[1] + frame), db.Box(die[0], die[3] - frame, die[2], die[3]),
@@ -73,7 +67,7 @@ def main():
         width, height = (round(value * dbu) for value in sizes[master])
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        box = db.Box(int(x), int(y), int(x) + width, int(y) + height)
+        box = db.Box(int(x) + x_offset, int(y), int(x) + x_offset + width, int(y) + height)
         if master.startswith("fakeregfile"):
             top.shapes(layer("macro")).insert(box)
             bank = re.search(r"u_bank(\d)", name)
@@ -96,17 +90,20 @@ def main():
         if not (name and rect and place) or "USE POWER" in block or "USE GROUND" in block:
             continue
         group = next((title for title, pattern, _ in PINS if re.match(pattern, name.group(1))), "test")
-        x, y = int(place.group(1)), int(place.group(2))
+        x, y = int(place.group(1)) + x_offset, int(place.group(2))
         # Pins are drawn larger than they are, so that each edge's groups show.
         top.shapes(layer("pin " + group)).insert(db.Box(x - 600, y - 600, x + 600, y + 600))
+    return die
 
+
+def save_view(layout, layers, box, png_file, pixels):
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
     view.set_config("text-font", "1")
     view.set_config("apply-text-trans", "true")
     view.set_config("text-color", "#000000")
-    index = view.show_layout(layout, False)
+    view.show_layout(layout, False)
     view.max_hier()
     colours = {"die": "#c0c0c0", "macro": MACRO, "label": "#000000", "other": OTHER_CELLS}
     colours.update({title: colour for title, _, colour in UNITS})
@@ -119,9 +116,33 @@ def main():
         properties.dither_pattern = 0
         properties.width = 1
         view.insert_layer(view.end_layers(), properties)
-    view.zoom_box(db.DBox(die[0] / dbu - 4, die[1] / dbu - 4, die[2] / dbu + 4, die[3] / dbu + 4))
-    width = round(pixels * (die[2] + 8 * dbu) / (die[3] + 8 * dbu))
+    dbu = round(1.0 / layout.dbu)
+    view.zoom_box(db.DBox(box[0] / dbu - 4, box[1] / dbu - 4, box[2] / dbu + 4, box[3] / dbu + 4))
+    width = round(pixels * (box[2] - box[0] + 8 * dbu) / (box[3] - box[1] + 8 * dbu))
     view.save_image(png_file, width, pixels)
+
+
+def new_layout(dbu):
+    layout = db.Layout()
+    layout.dbu = 1.0 / dbu
+    top = layout.create_cell("txgb")
+    layers = {}
+
+    def layer(name):
+        if name not in layers:
+            layers[name] = layout.layer(len(layers) + 1, 0, name)
+        return layers[name]
+
+    return layout, top, layers, layer
+
+
+def main():
+    def_file, png_file = sys.argv[1], sys.argv[2]
+    pixels = int(os.environ.get("PICTURE_PIXELS", "400"))
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", Path(def_file).read_text()).group(1))
+    layout, top, layers, layer = new_layout(dbu)
+    die = draw_def(top, layer, def_file, platform_sizes(), dbu)
+    save_view(layout, layers, die, png_file, pixels)
 
 
 if __name__ == "__main__":
