@@ -23,6 +23,18 @@ set spare_coverage_limit 25.0     ;# um from any row to the nearest group
 set spare_row_window 6            ;# rows above and below a group's centre
 set spare_macro_clearance 3.0     ;# um from a macro's keep-out to a group's centre
 
+# LANE OUTPUT STAGES
+# The clock tree stage puts each lane's forwarded-clock chain on fixed sites in
+# the row of its pin and the row of its detour, within about 13 um of the east
+# core edge. Spare cells keep out of those rows there, so that no two fixed
+# cells meet.
+set lane_stage_reach [to_dbu 16.0]
+set lane_stage_rows {}
+foreach {prefix bits} $lane_ports {
+  set y [to_dbu [pin_y ${prefix}_fwd_clk]]
+  lappend lane_stage_rows $y [expr {$y + [to_dbu [dict get $lane_detours $prefix]]}]
+}
+
 lassign $spare_grid group_columns group_rows
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -69,6 +81,12 @@ proc place_spare {inst x y} {
     if {abs($row_y - $y) > $::spare_row_window * [$row_box dy]} {
       continue
     }
+    set lane_row 0
+    foreach lane_y $::lane_stage_rows {
+      if {abs($row_y - $lane_y) <= 2 * [$row_box dy]} {
+        set lane_row 1
+      }
+    }
     set origin [$row_box xMin]
     set sites [expr {([$row_box dx] - $width) / $::site_width}]
     set start [expr {round(($x - $width / 2.0 - $origin) / double($::site_width))}]
@@ -78,6 +96,9 @@ proc place_spare {inst x y} {
           continue
         }
         set left [expr {$origin + $site * $::site_width}]
+        if {$lane_row && $left + $width > [$::core xMax] - $::lane_stage_reach} {
+          continue
+        }
         if {[spare_fits [$row getName] [expr {$left - $margin}] [expr {$left + $width + $margin}]]} {
           set distance [expr {hypot($left + $width / 2.0 - $x, $row_y - $y)}]
           if {$best eq "" || $distance < [lindex $best 0]} {
