@@ -316,3 +316,68 @@ falls for 16 or 12 core cycles at each link start and stop. ``status_open``
 holds once set, so one cycle with all three terms true is enough, and every
 trial of the handshake bench sees snapshots resume after the reset.
 
+
+Compact floorplan (release 2.0)
+-------------------------------
+
+The specification with its new section, Compact floorplan (release 2.0), was
+given alone to a reviewer who had no part in it. The reviewer worked area and
+pins against the outline, routing demand across five cuts through the narrowed
+channels, the lane windows and the latency, and the static drop. Cuts through
+the east bank column, the bank channel, the FIFO columns and the gap between
+the lane FIFOs came to between 9% and 40% of their tracks, and the lane
+windows and latency derivations were found to hold. The section was written
+after three placement trials of the outline (r20), which fixed the channel
+width, and not before the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Ten of the fifteen grid centres of the spare-cell kit fall on a macro
+       keep-out and move aside, which leaves 42 um between centres over the
+       bank channel and between the outer FIFO columns. Row points there lie
+       24.6 um from the nearest centre, and with a group's own spread the
+       reviewer estimated about 28 um against the 25 um limit. The reviewer
+       proposed six columns of groups.
+     - serious
+     - None. The distance is measured to each group's placed box, which
+       reaches toward those points, and the floorplan stage samples every row
+       each micron and fails above 25 um. It measured 22.64 um (r20), so the
+       grid of five columns stays. The margin is 2.4 um.
+     - the floorplan stage's coverage line (r20, r21)
+   * - P2
+     - The budget gave "up to 47 um" from the FIFO macro pins to the output
+       registers, which holds for lanes 0 and 1 only. Lane 2's FIFO stands in
+       the westmost column, about 70 um from its output registers.
+     - minor
+     - The budget table gives lane 2 its own row, about 70 um against about
+       83 um in release 1.4, on a 1.6 ns lane cycle.
+     - sign-off's slack at SS for ``lane2_clk`` (r21)
+   * - P3
+     - The section said the current per strap rises by about 14%, while the
+       current density over the rows rises by about 22%, and a default-activity
+       estimate scaled by that would approach 3% on VSS. The section did not
+       say at which activity the limit is checked.
+     - minor
+     - The section states that sign-off checks the 3% on the bench's workload
+       with 3 mW a macro, expects about 1.2%, and gives both placement
+       estimates from the same script as a comparison only.
+     - sign-off's ir check (r21)
+   * - P4
+     - The reviewer held that 19.4 um channels would leave 23.3 um between the
+       east bank column and lane 2's FIFO, enough for a tapped row, so the
+       reason given for 15.4 um channels would not hold.
+     - minor
+     - None for the width. The trial floorplan with 19.4 um channels put the
+       bank column's east edge at 58.04 um and lane 2's FIFO at 72.58 um,
+       14.5 um apart, and its rows there were dropped. The section now gives
+       those figures, and that 31.0 um of the 35.3 um middle region holds
+       rows.
+     - trial T1 of r20

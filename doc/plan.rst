@@ -831,3 +831,207 @@ each on ``lane01_clk``, ``lane2_clk`` and ``ring_clk``. In ``shift`` every
 source clock runs at 200 MHz, ``scan_en`` and ``test_mode`` are held high, and
 the clock gates are opened by their test enable. No chain ends on a
 synchronizer's first stage. Macros are not in chains.
+
+Compact floorplan (release 2.0)
+-------------------------------
+
+Release 2.0 is the level ``txgb_compact``. It implements release 1.4's
+function, the RTL with the design patches of ECO 1 and ECO 2 at
+``STAGING_BLOCKS`` = 4, afresh from synthesis to GDS on a smaller outline.
+Clocks, modes, port names, pin edges, grid layers, clock tree rules and scan
+stay as in release 1.4. The flow scripts are shared, and the outline, the
+channels and the spare-cell grid are the level's settings.
+
+Outline
+~~~~~~~
+
+We size the outline by the measure that fixed the first one: synthesized
+cells and macros over the core. The patched synthesis has 4,654.4 um2 of cells
+and 2,294.0 um2 of macros, 6,948.4 um2, so 60% needs a core of 11,580.6 um2.
+With the 2.16 um inset and a 2:1 die, the width solves
+(W - 4.32)(W / 2 - 4.32) = 11,580.6, which gives W = 158.69 um. We round the
+height to the row pair grid (0.54 um), which also puts both sides on the M2
+and M3 tracks and the width on the site grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.4
+     - release 2.0
+   * - die
+     - 169.56 x 84.78 um, 14,375.3 um2
+     - 158.76 x 79.38 um, 12,602.4 um2
+   * - core
+     - (2.16, 2.16) to (167.40, 82.62) um
+     - (2.16, 2.16) to (156.60, 77.22) um
+   * - synthesized cells and macros over the core
+     - 52.3%
+     - 59.9%
+
+The die is 12.3% smaller, under the goal of 12,650 um2. The outline is
+frozen, and the floorplan check fails on any other for this level.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+A core 75.06 um high still holds two banks of 33.6 um stacked with a 1.0 um
+gap, so the data-flow order and the macro orientations of release 1.4 stay.
+What shrinks is the channels. A channel beside a macro column holds two halos
+of 2.16 um, a tapped row piece and 1.08 um of end caps. With the 14 um row
+piece of release 1.4 (19.4 um channels), the trial floorplan of this outline
+left 14.5 um between the east bank column (ending at 58.04 um) and lane 2's
+FIFO (at 72.58 um), so the 10.2 um of rows between their halos got no tap and
+were dropped. We therefore take row pieces of 10 um, which still get one tap
+each, and channels of 15.4 um. This also gives the middle region 12 um more
+rows than 19.4 um channels would.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - x of the column (um)
+     - y (um)
+     - orientation
+   * - banks 0 and 2, banks 1 and 3
+     - 17.712, 41.472
+     - 40.176 and 5.568
+     - MY, pins east
+   * - lane 2 FIFO
+     - 85.104
+     - 34.464
+     - R0, pins west
+   * - lane 0 FIFO halves, lane 1 FIFO halves
+     - 108.864, 132.624
+     - 34.464, 2.160
+     - R0, pins west
+
+Between the east bank column (ending at 49.832 um) and lane 2's FIFO lie
+35.3 um, 31.0 um of full-height rows after the halos, for the framer,
+scrambler, RS encoder and slot repeater. The output registers stand in the
+15.6 um east of the outer FIFO column.
+
+Pins
+~~~~
+
+The pin plan is release 1.4's on the shorter edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - pitch
+     - span
+   * - west
+     - 136 (``tl_*``, ``core_clk``, ``core_rst_n``)
+     - M4
+     - 0.432 um
+     - 58.3 um, centred on the core
+   * - east
+     - 231 (224 lane data, 3 forwarded clocks, 2 lane clocks, 2 lane resets)
+     - M4
+     - 0.288 um
+     - 66.24 um of the 75.06 um core edge
+   * - north
+     - 7 (ring)
+     - M5
+     - 1.728 um
+     - 10.4 um
+   * - south
+     - 26 (scan and test)
+     - M5
+     - a pair per chain strip of 17.16 um
+     - the core width
+
+Both side pitches are those of release 1.4, so the east edge keeps six M4
+tracks a pin. Its 231 pins need 66.24 um, 88% of the core edge, against 82% in
+release 1.4.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.4's: M1 and M2 rails, M5 and M6 straps at 2.7 um, M7,
+M8 and M9 straps at 10.8 um, the supply pins on M9, and an M5 macro grid over
+each macro. The block's power is unchanged while its core is 13% smaller and
+its rows 18% smaller, so the current density over the rows rises by about
+22%, and a drop that scales with it would reach about 1.2% against release
+1.2's 0.97% on the workload. The 3% limit is checked by sign-off on the
+bench's workload with 3 mW for each macro, fed from the M9 pins. The
+placement stage also estimates the drop at the flow's default activity, which
+is no limit but compares floorplans: 2.32% (VDD) and 2.29% (VSS) on release
+1.1's placement, and 2.38% and 2.53% on the compact trial placement. That
+estimate peaks where cells crowd, not with the average density, so it rose
+less than the density did.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees follow the rules of release 1.4: one per source clock, macros'
+clock pins on the register tree, and each lane's output registers with its
+forwarded-clock driver in one balanced leaf group near the pins. The clock
+tree stage sends the forwarded clocks of lanes 0 and 1 on a detour of 35 um
+(south for lane 0, north for lane 1) through cells on fixed sites within about
+13 um of the east core edge, because wire delay does not scale with the
+corner while cell delay does, and the detour holds both windows at SS and FF.
+The detours fit, since the forwarded clock pins of lanes 0 and 1 stand about
+40 and 16 um above the core's south edge.
+
+Spare cells
+~~~~~~~~~~~
+
+The kit of the spare-cell base (section Spare cells) goes in with the
+floorplan, after the flop swap, on a grid of five columns and three rows over
+the core. A centre on a macro or its keep-out moves west or east, 3 um clear
+of the keep-out. Each cell takes the free sites nearest its group's centre,
+with a free site beside it, and is fixed and marked don't-touch. In the rows
+of the lane detours, cells keep 16 um clear of the east core edge, where the
+clock tree stage fixes its own cells. Its tie nets are routed with the
+design. The 375 cells are 1.0% of the instances. The
+floorplan reports the worst distance from any row to a group, and fails
+above 25 um.
+
+Scan
+~~~~
+
+The chains are stitched by location after the first placement of this
+level, as for release 1.1, so their order follows the new placement. The
+south pins of each core chain stand below its strip, now 17.16 um wide.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - release 1.4
+     - release 2.0
+   * - cells and macros over the core after scan, taps and repair
+     - 58.7%
+     - 67.4%
+   * - standard cells over the free row area after repair
+     - 58.3%
+     - 71.4%
+   * - slot repeater flops to each lane's rotator flops, centroid to centroid
+     - 27 to 31 um
+     - 23 to 44 um
+   * - lane 0 and 1 FIFO macro pins to the output registers
+     - up to 55 um
+     - up to 47 um
+   * - lane 2 FIFO macro pins to the output registers
+     - about 83 um
+     - about 70 um
+   * - east pins over the core edge
+     - 82%
+     - 88%
+
+Release 1.4's figures are from release 1.1's placement, and release 2.0's from
+the trial placement of the settings above. The clock tree and hold repair add about two points of utilization, as in
+release 1.4, so the routed density will be about 70% of cells and macros over
+the core. The slot bus is one register stage to the rotators in both
+releases and gets a full core cycle. The lane output paths begin at the
+output registers beside the pins, so the FIFO distance adds only to the
+read data and read address paths, which have a lane cycle (2.0 ns for lanes 0
+and 1, 1.6 ns for lane 2).
