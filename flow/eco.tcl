@@ -188,6 +188,13 @@ foreach bterm [$block getBTerms] {
   $port_net rename $name
 }
 
+# EDGE BANDS
+if {$edge_band > 0} {
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # RESULTS
 write_db [dict get $stage_databases eco]
 write_def $eco_dir/txgb_eco.def

@@ -16,6 +16,27 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 load_timing_modes
 
+# EDGE BANDS
+# Where the level sets a band, the layers that run along an edge are blocked
+# in a strip at the die edge, deeper than the pins and their spacing, so that
+# each pin is reached across the strip on its own layer and no other net's
+# metal comes into the abstract's notch at a pin. The ECO stage removes the
+# blockages once it has routed.
+if {$edge_band > 0} {
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  set band [to_dbu $edge_band]
+  foreach {layers box} [list \
+      {M2 M4 M6} [list [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}]] \
+      {M2 M4 M6} [list [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax]] \
+      {M3 M5 M7} [list [$die xMin] [$die yMin] [expr {[$die xMin] + $band}] [$die yMax]] \
+      {M3 M5 M7} [list [expr {[$die xMax] - $band}] [$die yMin] [$die xMax] [$die yMax]]] {
+    foreach layer $layers {
+      odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+    }
+  }
+}
+
 # GLOBAL ROUTE
 # Detailed routing starts only from a global route without overflow.
 set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-[lindex [split $signal_layers -] 1] $layer_adjustment

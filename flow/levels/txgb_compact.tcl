@@ -14,6 +14,13 @@ set tapped_row_width 10.0
 set bank_channel [expr {2.0 * $macro_halo + $tapped_row_width + $row_end_margin}]
 set fifo_channel $bank_channel
 
+# EDGE BANDS
+# The first route of this outline ran scan_out[6] along the south die edge on
+# M4 and M6 and into the notch of scan_in[6] beside it, so the layers along
+# each edge are blocked in a strip of 0.3 um at the die edge, which holds the
+# pins (0.084 um deep) and their spacing.
+set edge_band 0.3
+
 # SPARE CELLS
 # Five columns and three rows of groups, placed with the floorplan.
 set spare_grid {5 3}
