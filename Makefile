@@ -218,8 +218,8 @@ top-trial: $(TRIAL_DIR)/txgb_pair.png
 # apart. Own checks read the patched sources through ECO 2's design file.
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_DIR) LEVEL=txgb_compact NETLIST=$(ECO2_SYNTH_DIR)/txgb.v
 
-.PHONY: compact-place compact-check compact-early compact compact-reports signoff-compact handoff-compact \
-  check-model-compact
+.PHONY: compact-place compact-check compact-early compact compact-reports compact-pictures signoff-compact \
+  handoff-compact check-model-compact
 
 compact-place: $(ECO2_SYNTH_DIR)/txgb.v
 	$(COMPACT_MAKE) place
@@ -247,6 +247,9 @@ $(COMPACT_DIR)/txgb_side_by_side.png: scripts/side_by_side_picture.py scripts/fl
     $(ECO2_DIR)/eco/txgb_eco.def $(COMPACT_DIR)/eco/txgb_eco.def
 	$(KLAYOUT_PYTHON) scripts/side_by_side_picture.py $(ECO2_DIR)/eco/txgb_eco.def $(COMPACT_DIR)/eco/txgb_eco.def \
 	  --out $@ --pixels 300
+
+compact-pictures: compact $(COMPACT_DIR)/txgb_side_by_side.png
+	$(COMPACT_MAKE) congestion-picture
 
 handoff-compact: compact
 	$(COMPACT_MAKE) handoff
