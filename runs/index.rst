@@ -217,3 +217,21 @@ forwarded-clock windows are not meaningful (see the records).
      - 0 over real tracks
      - 0
      - 13,295 core, 5,727 cells
+   * - r20
+     - ``aa2c1b8`` with the level files of ``84f0665``
+     - compact floorplan trials: T1 (release 1.1's 19.4 um channels) rejected at the floorplan, rows dropped beside lane 2's FIFO; T2 (15.4 um) taken and routed; T3 (17.4 um) rejected at the clock tree, lane 2 registers on taps
+     - T1 -11.5, T2 +24.7, T3 +9.0 (placement, ideal clocks)
+     - T1 -21.2, T2 and T3 0
+     - not judged
+     - T2: 12 cells over the adjusted capacity, 0 over real tracks
+     - T2: 0
+     - 11,592 core; 67.3 to 67.4% placed
+   * - r21
+     - ``537c1e5``
+     - compact level to GDS, sign-off OPEN (27 pass, mutants open), own checks pass, hand-off views read back, model check FAIL on ``ring_capture`` and ``ring_shift`` hold; first hand-off stopped on a notch, fixed by a blocked strip at the die edge
+     - +111.7 (sign-off, func SS); lane windows +1.13
+     - 0
+     - +9.7 (FF); lane windows +1.98 (SS)
+     - 14 over the adjusted capacity, 0 over real tracks
+     - 0
+     - 11,592 core, 5,741 cells

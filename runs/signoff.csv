@@ -18,6 +18,26 @@ txgb,setup_slack_ns,0.001031
 txgb,synth_cells,31882
 txgb,timed_endpoints,31459
 txgb,wire_length_um,246378
+txgb_compact,bench_coded_gbps,120
+txgb_compact,bench_cycles,2823
+txgb_compact,bench_latency_spread_ns,1.952
+txgb_compact,bench_latency_worst_pin_ns,24.471
+txgb_compact,bench_latency_worst_rtl_ns,23.971
+txgb_compact,cell_area_um2,5741.37
+txgb_compact,core_area_um2,11592.3
+txgb_compact,die_area_um2,12602.4
+txgb_compact,excepted_endpoints,4084
+txgb_compact,exceptions,38
+txgb_compact,hold_slack_ns,0.001984
+txgb_compact,max_delays_ns,19.6
+txgb_compact,multicycles,-1
+txgb_compact,period_ns,1
+txgb_compact,power_mw,87.5152
+txgb_compact,power_to_release_1_4,0.999003
+txgb_compact,setup_slack_ns,0.00113
+txgb_compact,synth_cells,32090
+txgb_compact,timed_endpoints,31461
+txgb_compact,wire_length_um,218264
 txgb_eco1,bench_coded_gbps,120
 txgb_eco1,bench_cycles,2823
 txgb_eco1,bench_latency_spread_ns,1.952
