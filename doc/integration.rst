@@ -603,6 +603,57 @@ ECO 2). Its views come from ``make handoff-eco2`` in ``build/eco2/handoff``.
   the reset ends at 100 MHz. With releases 1.2 and 1.3 the limit of 38 MHz
   stands (TXGB design review, E4).
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.4's function on a smaller die, laid out afresh
+(TXGB specification, section Compact floorplan). Its views come from ``make
+handoff-compact`` in ``build/compact/handoff``, with the same file names as
+release 1.4's. Ports, pin edges, pin order, pin layers and pitches, clocks,
+modes, budgets and the supply pins' layer are release 1.4's. What differs:
+
+* The block is 158.76 x 79.38 um, with the core at (2.16, 2.16) to (156.60,
+  77.22) um, against 169.56 x 84.78 um.
+* Every pin keeps its edge and its order but moves with the shorter edges.
+  The positions are in the table below.
+* The scan chains were stitched again by the new placement, so their order
+  differs from release 1.4's, and capture and shift patterns must be made
+  again from the chain file of ``make compact``.
+* The 375 spare cells were placed before routing, on a grid over the whole
+  core, with the same names and kit as release 1.3's.
+* The timing models differ from flat timing on ``ring_capture`` and
+  ``ring_shift`` hold by up to 19.5 ps at SS, on the safe side (r21), so a
+  top that passes against them passes flat.
+
+=================================================  ===============================
+pins (edge, layer, pitch as in release 1.4)        position (um)
+=================================================  ===============================
+``tl_data[127]`` to ``tl_data[64]``                y 68.844 to 41.628
+``tl_ctrl[3]`` to ``tl_ctrl[0]``                   y 41.196 to 39.900
+``tl_valid``, ``core_clk``                         y 39.468, 39.036
+``core_rst_n``, ``tl_credit``                      y 38.604, 38.172
+``tl_data[63]`` to ``tl_data[0]``                  y 37.740 to 10.524
+``lane2_data[63]`` to ``lane2_data[32]``           y 72.828 to 63.900
+``lane2_rst_n``, ``lane2_fwd_clk``, ``lane2_clk``  y 63.612, 63.324, 63.036
+``lane2_data[31]`` to ``lane2_data[0]``            y 62.748 to 53.820
+``lane0_data[79]`` to ``lane0_data[40]``           y 53.532 to 42.300
+``lane0_fwd_clk``                                  y 42.012
+``lane0_data[39]`` to ``lane0_data[0]``            y 41.724 to 30.492
+``lane01_clk``, ``lane01_rst_n``                   y 30.204, 29.916
+``lane1_data[79]`` to ``lane1_data[40]``           y 29.628 to 18.396
+``lane1_fwd_clk``                                  y 18.108
+``lane1_data[39]`` to ``lane1_data[0]``            y 17.820 to 6.588
+``ring_clk`` to ``ring_out`` (order as before)     x 74.220 to 84.588
+``scan_in[0]`` to ``scan_in[8]``                   x 10.332 to 147.612, 17.16 apart
+``scan_in[11]``, ``test_mode``                     x 75.948, 77.676
+``scan_en``, ``scan_out[11]``                      x 81.132, 82.860
+``scan_in[9]``, ``scan_out[9]``                    x 150.636, 151.500
+``scan_in[10]``, ``scan_out[10]``                  x 152.364, 153.228
+=================================================  ===============================
+
+Each ``scan_out[k]`` of chains 0 to 8 stands 0.864 um east of its
+``scan_in[k]``.
+
 Known weaknesses
 ----------------
 
