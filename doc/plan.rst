@@ -949,6 +949,11 @@ Both side pitches are those of release 1.4, so the east edge keeps six M4
 tracks a pin. Its 231 pins need 66.24 um, 88% of the core edge, against 82% in
 release 1.4.
 
+The router keeps the layers that run along each edge out of a 0.3 um strip
+at the die edge, which holds the pins (0.084 um deep) and their spacing. Each
+pin is then reached across the strip on its own layer, and no other net's
+metal enters the notch that the abstract leaves at a pin (r21).
+
 Power grid
 ~~~~~~~~~~
 
