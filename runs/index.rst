@@ -235,3 +235,12 @@ forwarded-clock windows are not meaningful (see the records).
      - 14 over the adjusted capacity, 0 over real tracks
      - 0
      - 11,592 core, 5,741 cells
+   * - r22
+     - ``492f99a``
+     - release 2.0 from a clean checkout: make signoff OPEN for release 1.1, the base, ECO 2 and the compact level in 76 min; every final DEF repeats; compact --release FAIL on mutants alone; check-model-compact FAIL on ring hold
+     - +111.7 (sign-off, func SS); lane windows +1.13
+     - 0
+     - +9.7 (FF); lane windows +1.98 (SS)
+     - 14 over the adjusted capacity, 0 over real tracks
+     - 0
+     - 11,592 core, 5,741 cells
