@@ -85,6 +85,12 @@ The goals written before the first run all pass.
 Against release 1.4
 -------------------
 
+Releases 1.4 and 2.0 at one scale, by unit, and release 2.0's routed layout:
+
+.. image:: img/r21_side_by_side.png
+
+.. image:: img/r21_routed.png
+
 Release 1.4's figures are r19's (sign-off of ECO 2, own checks of release
 1.1, whose clock trees and lane paths ECO 2 keeps). Slack is sign-off's, in
 ps.
