@@ -90,10 +90,9 @@ r12b: notches of one pitch
 --------------------------
 
 Inputs at ``96bfb57``. The notch left one track pitch (48 nm) beside each
-pin. The router then could not close, with two violations at every pin
-landing::
+pin. The router then could not close, and left 1,601 violations after four
+rounds, two at every pin landing::
 
-   [WARNING DRT-9910] 1601 violations are left after 4 rounds; this layout does not close.
    violation type: Metal Spacing
        srcs: net:port1_tl_data[0] inst:u_port1
        bbox = (10.8000, 23.9520) - (10.8840, 24.0000) on Layer M4

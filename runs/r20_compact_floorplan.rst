@@ -57,13 +57,12 @@ and the FIFO columns east.
 
 .. image:: img/r20_t1_placed.png
 
-T3 failed in the clock tree stage with 14 overlaps: the stage puts lane 2's
-output registers on fixed sites by the east edge, and with 12 um row pieces
-the taps of the rows north of the FIFOs fall on those sites (x = 154.55 um,
-rows 232 to 261)::
-
-   [WARNING DPL-0005] Overlap check failed (14).
-    u_lane2_out.lane_data\[36\]$_DFF_P_ (SDFHx4_ASAP7_75t_SL) overlaps TAP_TAPCELL_ROW_232_3_2893
+T3 failed in the clock tree stage, whose placement check found 14 overlaps,
+the first of them ``u_lane2_out.lane_data[36]`` (``SDFHx4_ASAP7_75t_SL``) on
+the tap ``TAP_TAPCELL_ROW_232_3_2893``. The stage puts lane 2's output
+registers on fixed sites by the east edge, and with 12 um row pieces the taps
+of the rows north of the FIFOs fall on those sites (x = 154.55 um, rows 232 to
+261).
 
 The lane output stage does not look for taps, and holds only for the tap
 patterns of the two levels' floorplans. We list this as a weakness of the

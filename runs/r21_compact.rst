@@ -22,10 +22,8 @@ routing with no violation. The ECO stage's three rounds brought the lane 0
 and 1 windows to +0.5 and +0.2 ps of flow slack at SS. Routed utilization is
 70.1% of the core (cells with taps and macros).
 
-The first hand-off of this layout stopped in the abstract::
-
-   Error: handoff.tcl, 118 the notch of pin scan_in[6] on M5 meets net scan_out[6]
-
+The first hand-off of this layout stopped in the abstract, on its own check
+that the notch of pin ``scan_in[6]`` on M5 meets net ``scan_out[6]``.
 ``scan_out[6]`` ran from its driver along the south die edge on M4 at
 y = 0.05 um, rose to M5 beside ``scan_in[6]``'s pin and crossed it on M6. A
 top routing into the notch that the abstract leaves at ``scan_in[6]`` would
