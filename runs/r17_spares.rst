@@ -36,7 +36,7 @@ distance from a standard-cell site to a group.
    * - 3
      - every other net made special for the router's run, its wire shapes
        near the groups made obstructions
-     - stopped at ``DRT-0073``: no access point for
+     - the router stopped, finding no access point for
        ``spare_g08_aoi21_1/A2``, whose pin lay under a held M2 wire
    * - 4
      - kit cells only on sites that no routed wire crosses on M1, V1 or M2
