@@ -1340,3 +1340,418 @@ group's own load condition (the macro's ``wen_in`` or ``ren_in``, or the
 write condition of the group), not against the gate's enable: every access
 gets its edge, and no edge arrives in a cycle without one. It reports each
 gate's duty. The locked bench cannot see an enable held open.
+
+Single-port banks (release 3.0)
+-------------------------------
+
+Release 3.0 is the level ``txgb_sp``. It keeps release 2.1's function at every
+port, its clock gates included, and builds the four ingress banks from the
+kit's single-port SRAM ``fakeram7_128x64`` in place of the two-port register
+file ``fakeregfile_128x64``. The five lane FIFO macros stay
+``fakeregfile_64x64``, because each is written on ``core_clk`` and read on a
+lane clock, so the block keeps nine macros. The RTL is release 2.1's (release
+1.1 with the design patches of ECO 1, ECO 2 and the gates) with one more
+design patch, which changes ``u_ingress``, the bank wrapper and nothing else.
+The locked bench runs unchanged.
+
+The macro
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fakeregfile_128x64`` (release 2.1)
+     - ``fakeram7_128x64`` (release 3.0)
+   * - ports
+     - ``rclk``, ``wclk``, read and write address, enables, mask
+     - ``clk``, ``ce_in``, ``we_in``, ``addr_in[6:0]``, ``wd_in[63:0]``, ``rd_out[63:0]``
+   * - accesses a cycle
+     - one read and one write
+     - one, a read or a write
+   * - size, footprint
+     - 8.36 x 33.6 um, 280.9 um2
+     - 16.72 x 21.6 um, 361.2 um2
+   * - Liberty area
+     - 275.2 um2
+     - 344.0 um2
+   * - signal pins
+     - M4, one long side
+     - 138, M4, along the 21.6 um side at x = 0
+   * - clock to ``rd_out``, setup of the inputs
+     - 0.218 ns, 0.050 ns
+     - 0.218 ns, 0.050 ns
+   * - internal power of a clock edge
+     - 1.345 pJ a transition on each clock pin
+     - 1.345 pJ a transition on ``clk``
+
+Both macros have one typical timing view, which every corner takes with the
+10% derate of the register files, so every figure through a bank is an
+estimate. The macro has no write mask. A cycle with ``ce_in`` high and
+``we_in`` high writes ``wd_in`` at ``addr_in``; with ``ce_in`` high and
+``we_in`` low it reads ``addr_in`` onto ``rd_out`` after the clock edge. The
+kit gives no behavioural model, so the design patch carries one for
+simulation, in which ``rd_out`` changes only on a read and a cycle with
+``ce_in`` low leaves the macro as it was.
+
+Entry mapping
+~~~~~~~~~~~~~
+
+The buffer still holds 256 entries of 128 bits, written and read in order
+through ``wr_ptr`` and ``rd_ptr``. Entries are interleaved by parity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry e
+     - pair
+     - banks
+     - address
+   * - even
+     - 0
+     - ``u_bank0`` (bits 63:0), ``u_bank1`` (bits 127:64)
+     - e / 2
+   * - odd
+     - 1
+     - ``u_bank2`` (bits 63:0), ``u_bank3`` (bits 127:64)
+     - e / 2
+
+Release 2.1 put entries 0 to 127 in pair 0 and 128 to 255 in pair 1. With
+parity, consecutive writes alternate between the pairs, and so do
+consecutive reads, which is what keeps one holding register a pair enough.
+The control store of the tags stays in flops and is indexed by entry, as
+before.
+
+Access arbitration
+~~~~~~~~~~~~~~~~~~
+
+In each cycle pair k has three possible requests:
+
+- a read, ``issue`` with bit 0 of ``rd_ptr`` equal to k;
+- a write from the link, ``write`` with bit 0 of ``wr_ptr`` equal to k;
+- a drain, ``hold_valid[k]``, the write that waits in the pair's holding
+  register.
+
+Reads have priority, because the framer's issue decision and the
+fixed-latency admission must never wait. A write from the link that meets a
+read on its pair is loaded into the pair's holding register (128 data bits,
+the 7-bit address and ``hold_valid``) and is written in the next cycle. A
+write that meets no read goes straight to the macros. The proof below shows
+that a drain never meets a read or a write from the link, so a drain is never
+refused, and a holding register is never loaded while it holds a write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request of pair k
+     - ``ce_in``
+     - ``we_in``
+     - ``addr_in``
+     - ``wd_in``
+     - holding register
+   * - read
+     - 1
+     - 0
+     - ``rd_ptr[7:1]``
+     - don't care
+     - loads the write, if one meets the read
+   * - drain
+     - 1
+     - 1
+     - ``hold_addr[k]``
+     - ``hold_data[k]``
+     - clears ``hold_valid[k]``
+   * - write, no read
+     - 1
+     - 1
+     - ``wr_ptr[7:1]``
+     - ``in_data``
+     - as it was
+   * - none
+     - 0
+     - 0
+     - don't care
+     - don't care
+     - as it was
+
+Both banks of a pair take the same controls. A write still counts in
+``occupancy`` and in ``wr_ptr`` in the cycle that it arrives, whether it is
+written or held, so the credits, the full flag and the issue rule are those
+of release 2.1.
+
+Proof of the holding register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let the phase of a cycle be the pair of its write (none, 0 or 1), the pair of
+its read (none, 0 or 1) and the pair whose holding register is valid (none,
+0 or 1). Two facts hold at any rate of writes and reads. First, ``wr_ptr``
+advances by one on every write, so the write after a write to pair k goes to
+pair 1 - k, however many cycles lie between them. Second, ``rd_ptr``
+advances by one on every read, so the read after a read of pair k goes to
+pair 1 - k.
+
+Suppose ``hold_valid[k]`` is set at the edge that ends cycle t. Then cycle t
+had a write and a read, both on pair k. In cycle t + 1 a write, if any, goes
+to pair 1 - k (first fact) and a read, if any, goes to pair 1 - k (second
+fact). Pair k therefore has no other request in cycle t + 1, the drain is
+written in that cycle, and ``hold_valid[k]`` clears at its end. The holding
+register of pair 1 - k was not loaded at the end of cycle t, because cycle
+t's write went to pair k, so at most one holding register is valid after any
+edge, and a pair's register is always empty when a write and a read meet on
+that pair.
+
+No read reaches a waiting entry. The held entry h was written to pair k in
+cycle t, and it can wait only during cycle t + 1. The read of cycle t was
+pair k, so the read of cycle t + 1, if any, is of ``rd_ptr`` with bit 0
+equal to 1 - k, which is not h. From cycle t + 2 on, h is in the macros. A
+read of h in cycle t + 2 samples the macro one edge after the drain wrote it,
+as a read in release 2.1 may follow its write by one cycle. The read data
+therefore never needs forwarding from a holding register.
+
+These are every phase that can occur, 17 of the 27.
+
+.. list-table::
+   :header-rows: 1
+
+   * - holding register valid
+     - write
+     - read
+     - phases
+     - outcome
+   * - none
+     - none, 0 or 1
+     - none, 0 or 1
+     - 9
+     - a write and a read on the same pair load that pair's register;
+       otherwise each request is served at once
+   * - pair k
+     - none or 1 - k
+     - none or 1 - k
+     - 4 for each k, 8
+     - the drain is written on pair k; a write and a read both on pair
+       1 - k load pair 1 - k's register in the same cycle
+   * - pair k
+     - k, or any with a read of k
+     - 
+     - 10
+     - cannot occur (facts one and two)
+
+The facts need no bound on the rate, so the proof covers the link at its full
+rate of one write a cycle against reads on up to every cycle, at the 86% of
+three-lane operation, at the 57% of two-lane operation and with reads
+stopped. A transfer that arrives with the buffer full is dropped and is no
+write, so it neither advances ``wr_ptr`` nor loads a holding register, and the
+next write after it goes to the pair after the last written entry, as the
+first fact needs.
+
+Read timing
+~~~~~~~~~~~
+
+The read keeps the stages of the latency budget. In cycle 3 the read's
+address, ``ce_in`` and a low ``we_in`` reach the pair's macros, which take
+them at the edge that ends the cycle. In cycle 4 ``rd_out`` settles 0.218 ns
+after that edge (0.240 ns with the derate at SS) and passes the pair select,
+which now follows bit 0 of the read's ``rd_ptr`` instead of bit 7, into the
+prefetch queue. The macro's clock-to-output and setup equal the register
+file's, so both stages keep their release 2.1 budgets. The path to the macro's
+inputs gains one multiplexer in front of ``addr_in`` and ``wd_in``, chosen by
+the read request, which comes from the issue decision, and by ``hold_valid``,
+which is a register output. Its budget at SS is the 1.0 ns period less 30 ps
+of uncertainty, 55 ps of setup with the derate, and the clock lead of the
+macro's gated pin, which is negative, since the gate delays the macro's
+clock.
+
+Latency with the buffers empty is unchanged, because the first read of an
+entry comes at least one cycle after its write and an empty buffer has no
+read for the write to meet.
+
+Clock gates and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank macro has one clock gate on ``clk``, in place of release 2.1's two.
+Its enable is the pair's access, a read, a drain or a write from the link,
+and ``ce_in`` is that enable while ``scan_en`` is low. In shift the gate
+passes every edge on ``scan_en``, as every gate of release 2.1 does, and
+``ce_in`` is held low, because the pointers then carry chain data and would
+otherwise make a random access on every shift edge. ``we_in`` and the
+address need no such term, since the macro ignores them with ``ce_in`` low.
+
+The holding register's data and address sit behind one gate a pair, enabled
+by the load (a write and a read on the pair in one cycle). ``hold_valid[k]``
+clears on a drain and on ``core_rst_n``, so it is on the ungated clock: a
+gate enabled by the load alone would miss the clearing edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable
+     - from registers
+     - clock lead at SS
+     - budget at SS
+   * - bank clock, banks of pair k
+     - read, drain or write on pair k
+     - ``rd_ptr``, ``wr_ptr``, ``reserved``, ``in_valid``, ``occupancy[8]``,
+       ``hold_valid[k]``
+     - one leaf buffer, about 30 ps
+     - 790 ps
+   * - holding register, pair k
+     - write and read on pair k
+     - as above
+     - gate and branch, about 100 ps
+     - 720 ps
+
+The budgets are taken as in release 2.1 (section Enables and budgets), and
+the longest enable is still the prefetch queue's. The gate check of release
+2.1 covers the six new gates with the rest.
+
+Resets, link states and modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``core_rst_n``. The first edge of the reset clears ``hold_valid``, the
+  pointers and ``in_valid``, so from the next cycle no pair has a request
+  and every bank gate is closed. A write held when the reset is asserted may
+  still be written at that first edge, into an entry that the reset frees,
+  and it is never written after it. The first write after the reset ends goes
+  to entry 0, pair 0, with both holding registers empty.
+- ``lane01_rst_n`` or ``lane2_rst_n`` alone. The core stops the stream and
+  flushes the lanes but keeps the ingress contents. Reads stop when the
+  prefetch queue is full, writes go on until the buffer is full, and a held
+  write drains in the next cycle, as at any time. The restart reads on from
+  ``rd_ptr``.
+- ``ring_rst_n`` alone. No effect on the banks.
+- Link stop, start and restart. The banks see only writes and reads, so the
+  proof holds across every stop, start and restart, with reads stopped for
+  any number of cycles.
+- Two-lane operation. Reads come on at most 57% of cycles. The proof needs
+  no rate.
+- Credit error. A transfer that arrives with 256 entries taken is dropped and
+  counted, and it touches no bank and no holding register.
+- Shift. ``ce_in`` is low on every bank while ``scan_en`` is high, and the
+  holding registers shift with their chains. The bench starts functional
+  operation with ``core_rst_n``, which clears ``hold_valid``.
+
+Power
+~~~~~
+
+The single-port macro takes one clock edge for each access, a read or a
+write, where the register file took a read edge on ``rclk`` and a write edge
+on ``wclk``. The number of edges on the workload is therefore unchanged, and
+a drain takes the edge that its write would have taken. Parity spreads the
+accesses evenly over both pairs, where release 2.1's halves gave pair 0 a
+little more. The figures for release 2.1 are r23's sign-off power on the
+workload at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 2.1, mW
+     - release 3.0 estimate, mW
+     - note
+   * - banks 0 to 3, each
+     - 0.81, 0.81, 0.75, 0.75
+     - 0.78 each
+     - one gated ``clk`` at a duty of about 0.24
+   * - lane 0 and lane 1 FIFO macros, each
+     - 2.31
+     - 2.31
+     - unchanged
+   * - lane 2 FIFO macro
+     - 2.88
+     - 2.88
+     - unchanged
+   * - 3 mW for each of the nine macros
+     - 27.00
+     - 27.00
+     - added by the limits
+   * - clock tree
+     - 1.78
+     - 1.75
+     - four bank gates fewer, two holding register gates more
+   * - sequential cells
+     - 3.69
+     - 3.73
+     - 270 holding register flops behind gates at a load duty of about 0.03
+   * - combinational cells
+     - 4.11
+     - 4.18
+     - ``addr_in`` and ``wd_in`` multiplexers
+   * - total
+     - 51.83
+     - about 51.9
+     - goal at most 54.4
+
+With the link stopped and every clock running, writes go on until the buffer
+is full and reads stop, so the banks take no edge once the buffer is full, as
+in release 2.1 (0.13 mW a bank, own run). The project's own link-stopped run
+is repeated on release 3.0's final netlist.
+
+Outline
+~~~~~~~
+
+The outline is sized as release 2.0's was: a 2:1 rectangle, long axis west
+to east, with the synthesized cells and macros at 60% of the core and a 2.16
+um inset. Release 2.1's synthesis has 4,658.0 um2 of cells. The holding
+registers add about 272 flops and the multiplexers about 30 um2, so we
+expect about 4,770 um2 of cells. The macros' Liberty area is
+4 x 344.0 + 5 x 229.3 = 2,522.6 um2. For about 7,290 um2 the core is about
+12,150 um2, and (W - 4.32)(W / 2 - 4.32) = 12,150 gives W = 162.4 um, a die
+of about 162.4 x 81.2 um (13,180 um2) under the limit of 13,900 um2. The
+synthesized area sets the outline. The placed density follows from the
+macros' footprint, 4 x 361.2 + 5 x 234.1 = 2,615.3 um2, which is 92.7 um2
+more than their Liberty area. The exact outline is fixed from the level's
+first synthesis at its RTL freeze, rounded as release 2.0's, and the
+floorplan check fails on any other.
+
+Floorplan
+~~~~~~~~~
+
+M4 runs west to east, so the pin edge of a bank must stay vertical, and every
+bank stands upright (MY) with its pins facing east toward the ingress logic
+that writes and reads it. Four upright banks take 86.4 um, more than the
+core's height of about 77 um, so they stand in two columns of two at the
+west, each column centred on the core's middle, as the register files did.
+The columns are 16.72 um wide instead of 8.36 um, so the east bank column
+ends about 17 um further east, and the rows between it and lane 2's FIFO
+shrink from about 31 um to about 18 um. That channel carries the framer, the
+scrambler and the RS encoder, so its congestion is judged on the first
+placement and global route, with a map of the channel. The FIFO columns, the
+pin order, the grid and the lane output columns stay as in release 2.1.
+
+Gated groups in placement and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.1 each logic gate headed a branch over flops spread through
+their region, which added 2.9 mm of clock wire, and about 900 more hold
+cells sat on scan inputs of flops whose scan neighbours hang behind other
+gates, where the two clocks differ by up to the tree's skew (r23). Release
+3.0 goes at both from its first placement:
+
+- After the first placement, each logic gate's flops get a placement region
+  around their centre, sized for their area at the placement density, so the
+  timing-driven placement keeps them together and the gate's branch stays
+  short.
+- The scan chains are stitched so that the flops behind one gate are
+  consecutive in their chain. A chain still covers its strip of the core,
+  and the groups follow each other in the strip's walking order.
+- The bank gates are built into the clock tree as its sinks from the start,
+  and the macro clock pins are no longer hung on trunk nets after the tree.
+
+The wire and the hold cells are reported by cause against release 2.1's.
+
+Targets of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every target of release 2.1 holds, at SS and FF in both modes. The project's
+own goals stand in the level's sign-off configuration:
+
+- the outline, as an exact range, from the RTL freeze;
+- cell area at most 2% over the estimate of 5,950 um2, that is release
+  2.1's 5,816.4 um2 plus about 135 um2 of holding registers and
+  multiplexers after the scan swap, so at most 6,069 um2;
+- signal wire at most 2% over the estimate of 228,000 um, that is release
+  2.1's 223,140 um scaled by the 2.3% longer die, less part of the gated
+  branches' extra clock wire, so at most 232,560 um;
+- hold cells recorded against release 2.1's 3,633;
+- power recorded as a ratio to release 2.1's 51.83 mW.
