@@ -1,0 +1,270 @@
+TXGB release history
+====================
+
+TXGB was first laid out as one flat level, ``txgb``. Releases 1.2 to 1.4 are
+stages on the routed database of the release before, so all of them come
+from one checkout and no placed cell of release 1.1 moves. Releases 2.0 and
+2.1 are new levels, laid out afresh from synthesis on the same checkout. No
+release is signed off. In every release ``make signoff`` gives SIGNOFF OPEN,
+with the items that fail standing in ``signoff/pending``, and the
+``--release`` run gives SIGNOFF FAIL on those items.
+
+The RTL was frozen at commit ``bb3a608``. Later RTL changes name their
+reason in the commit message, for example the synchronizer wrapper's
+simulation-only option (commit ``e728cc7``), added after sign-off's design
+check failed on system tasks. After release 1.1, ``rtl/`` is closed and a
+change comes as an ECO, with its patches, stage and make rules in ``eco/``
+(TXGB specification, section Changes after release).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``128c15d`` and follows release 1.0 (``4208f85``).
+Its final layout is that of release 1.0, byte for byte.
+
+From a clean checkout, ``make signoff`` gives SIGNOFF OPEN with 28 checks
+passing. The mutants bar, 25 of 30 caught against 26, stands in
+``signoff/pending`` with its cause, and ``signoff run signoff/txgb.toml
+--release`` gives SIGNOFF FAIL on the same item. The project's own checks of
+``make signoff`` all pass and the hand-off views build.
+
+``make check-model`` fails on ``ring_capture`` hold, where the timing model
+is up to 15.1 ps pessimistic. ``make top-trial`` routes and times two copies
+of the block at a trial top. It passes its DRC and route checks and fails its
+timing comparison on the same inputs (r14).
+
+Three attempts wrote tests for the mutants that survive (r06, r10, r11),
+and the ring handshake fault is now caught by tests with ``core_clk`` or
+``ring_clk`` stopped or slow. Of the five survivors left, three in lane 1's
+FIFO are redundant logic, one only delays the fall of the run flags, and one
+is a register-file read that no output uses.
+
+The per-lane output skew at SS and FF and the latency distribution are in
+``runs/r14_lane_skew.txt`` and ``runs/r14_latency.txt``, and both are within
+their bounds.
+
+Release 1.2, ECO 1
+------------------
+
+Release 1.2 is release 1.1 with ECO 1, which makes the ``credit_errors``
+count stop at ``16'hFFFF`` until ``core_rst_n`` instead of wrapping (TXGB
+interface, section Credit errors in ECO 1). It is commit ``34b62ac``.
+
+The ECO adds two gates to the routed database of release 1.1 and reroutes
+the five nets that they join. No cell moves, and every figure of release 1.1
+is unchanged (r15, r16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+   * - ECO 1 against release 1.1's database
+     - at most 4 cells added and 10 nets rerouted, none moved or resized;
+       release 1.1's figures within 2%
+     - 2 cells added, 5 nets rerouted, 0 moved, 0 resized, 0 removed; every
+       slack equal, area +0.18 um2, wire +7 um
+
+From a clean checkout, ``make signoff`` gives SIGNOFF OPEN for release 1.1
+(28 checks pass) and for the ECO (30 checks pass, its frozen check among
+them), with the mutants bar open in both, and every own check of both
+passes. ``signoff run signoff/txgb_eco1.toml --release`` gives SIGNOFF FAIL
+on the mutants bar alone. ``make check-model-eco1`` fails on ``ring_capture``
+hold, as release 1.1's does.
+
+The skew and latency reports of release 1.2, ``runs/r16_lane_skew.txt`` and
+``runs/r16_latency.txt``, equal release 1.1's.
+
+Sign-off's mutant draw for the patched design equals release 1.1's and
+places no mutant in the changed count, so its bar fails on the same five
+survivors. Three mutants made by hand in the count are caught by bench test
+``saturate``. That test drops transfers only with the link stopped, reads
+the ring one snapshot age after each reset rather than inside the window
+where a capture shows old values, and runs at one seed.
+
+Release 1.3, spare cells
+------------------------
+
+Release 1.3 is release 1.2 with a kit of 375 spare cells in its free sites
+(TXGB specification, section Spare cells). The kit has 15 groups of
+inverters, buffers, NAND2, NOR2, AOI/OAI, AO22, XOR, XNOR, flops and tie
+cells, with every input tied low. No placed cell moved and only the 60 tie
+nets were routed (r17, r19). It is commit ``416e3af``, which it shares with
+release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+   * - spare-cell base against release 1.2's database
+     - the kit's 375 cells added, none moved or resized, at most 70 nets
+       rerouted; release 1.2's figures within 2%
+     - 375 added, 0 moved, 0 resized, 60 tie nets rerouted and no other;
+       func slack equal, shift setup -0.04 ps, area +41.8 um2, wire +454 um;
+       worst distance to a group 20.6 um
+
+From a clean checkout, ``make signoff`` (58 minutes) gives SIGNOFF OPEN for
+the base with 30 checks passing, frozen and goals among them, and the mutants
+bar open. Every own check passes, and the ``--release`` run gives SIGNOFF
+FAIL on the mutants bar alone (r19). Its mutant draw is release 1.2's, with
+the same five survivors.
+
+Release 1.4, ECO 2
+------------------
+
+Release 1.4 is release 1.3 with ECO 2, a metal-only change made with two of
+the spares. After ``core_rst_n`` the first status snapshot now waits for a
+configuration copy that began after the reset. A stopped or slow
+``ring_clk`` can then no longer let the ring sample a snapshot while it
+changes (TXGB interface, section Status after a core reset in ECO 2; TXGB
+design review, E4). ECO 2 changes the masks M1, V1, M2, V2, M3, V3 and M4 and
+no other (r18, r19). It is commit ``416e3af``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+   * - ECO 2 against the base, metal only
+     - no cell added, removed, moved or resized; base layers kept; at most
+       10 nets rerouted; only the masks that its routes need
+     - 0 / 0 / 0 / 0; 6 nets rerouted; base layers and V4 to M9 unchanged;
+       masks M1 to M4 and V1 to V3 changed; func slack equal, shift setup
+       -0.35 ps
+
+The same ``make signoff`` run as for release 1.3 gives SIGNOFF OPEN for
+release 1.1 and for ECO 2, with 30 checks passing for ECO 2, frozen and goals
+among them. The mutants bar is open in all three levels, and every own check
+passes. The ``--release`` run of ECO 2 gives SIGNOFF FAIL on the mutants bar
+alone, and ``make check-model-eco2`` fails on ``ring_capture`` hold as
+release 1.1's does (r19).
+
+Every sign-off slack in func mode is unchanged from release 1.2, and shift
+setup is 0.4 ps lower at SS. The skew and latency reports of release 1.4 are
+``runs/r19_lane_skew.txt`` and ``runs/r19_latency.txt``.
+
+Up to release 1.3, a status handshake cut short by ``core_rst_n`` while
+``ring_clk`` is stopped, or slower than about 38 MHz, can let the ring take
+a snapshot while it changes (TXGB design review, E4). Release 1.4 fixes it,
+and the status-handshake bench (``make eco2-handshake``) fails on the old
+logic. In releases 1.2 and 1.3 a cut status request can also leave the
+handshake one request out of step until a ring reset (TXGB design review,
+E9). The bench counts such answers (none on release 1.4) but does not fail
+on them.
+
+The status-handshake bench models the tear. The simulator has no delays, so
+ring edges are put on core edges and a sample on the edge of a load is taken
+as torn. It runs one seed, ring periods of 10, 27 to 46 core cycles and a
+gated clock, and core periods of 1, 2.5 and 3.3 ns, with one reset a trial.
+It needs to look inside the block, so sign-off's bench, mutants and
+gate-level runs do not include it.
+
+Sign-off's mutant draw for ECO 2 is release 1.2's, with the same five
+survivors, and places no mutant in ECO 2's changed condition. Two mutants
+made by hand there fail the status-handshake bench.
+
+Release 2.0, compact level
+--------------------------
+
+Release 2.0 is release 1.4's function, the RTL with the design patches of
+ECO 1 and ECO 2, laid out afresh from synthesis to GDS as the level
+``txgb_compact``. Its outline is 2:1 at 158.76 x 79.38 um (12,602.4 um2,
+12.3% less die than 14,375.3 um2), at 60% of the patched synthesis over the
+core (TXGB specification, section Compact floorplan). The bench is release
+1.4's and was not changed. The macros keep release 1.4's order and
+orientation with 15.4 um channels, the 375 spare cells go in with the
+floorplan, and the scan chains follow the new placement. It is commit
+``492f99a``.
+
+From a clean checkout, ``make signoff`` gives SIGNOFF OPEN for it with 28
+checks passing, as for the three other levels. The mutants bar is open with
+release 1.4's draw and survivors. Every own check passes, and ``signoff run
+signoff/txgb_compact.toml --release`` gives SIGNOFF FAIL on the mutants bar
+alone (r21, r22).
+
+Against release 1.4 the cell area is 0.26% larger, the signal wire 11.6%
+shorter and power on the workload 0.999 of release 1.4's. Every sign-off
+slack holds or grows except shift setup at SS (+323 ps against +378 ps).
+``make check-model-compact`` fails on ``ring_capture`` and ``ring_shift``
+hold, with the model on the safe side. The skew and latency reports of
+release 2.0 are ``runs/r22_lane_skew.txt`` and ``runs/r22_latency.txt``.
+
+The timing models differ from flat timing on ``ring_capture`` and
+``ring_shift`` hold by up to 19.5 ps at SS, on the safe side (r21). The
+tests that the surviving mutants need would change the bench, which is
+locked for this release. The lane 0 and 1 windows pass by 1.1 to 2.0 ps at
+SS, as in release 1.4. Every row lies within 22.64 um of a spare group,
+2.4 um under the 25 um aimed at (TXGB design review, P1).
+
+Shift setup at SS is 55 ps lower than release 1.4's. It was traced later, in
+r23, to ``ring_capture``'s control, which in release 2.0 has a distribution
+tree of its own (an OR2x2 and four weak LVT buffers in series) that takes
+259 ps against 154 ps.
+
+Release 2.1, gated level
+------------------------
+
+Release 2.1 is release 2.0's function, outline and floorplan with 45 more
+clock gates, laid out afresh as the level ``txgb_lp`` (TXGB specification,
+section Clock gating). The new gates are on the register files' write
+clocks, the banks' read clocks, the ingress control store, the prefetch
+queue, the lane staging words and the status snapshot. Every gate's test
+enable, lane 2's included, is now ``scan_en``. It is commit ``dca0655``.
+
+The locked bench is release 1.4's and was not changed. A gating bench of
+its own (``make lp-gating``) checks every gated clock pin against its
+group's load condition, and fails on release 2.0's sources and on three hand
+mutants. It runs on the RTL with the gate cell's zero-delay model, one seed
+a run, and needs release 2.0's flag to map clock names there. It was not run
+in Verilator.
+
+From a clean checkout, ``make signoff`` gives SIGNOFF OPEN for it with 27
+checks passing. The mutants bar is open with release 2.0's mutations, and
+the project's own goal on signal wire is missed by 0.23%. Every own check
+passes. Power on the workload at TT is 51.83 mW against the goal of
+70.0 mW, 0.59 of release 2.0's 87.52 mW (r23, r24). With the link stopped
+and every clock running, the project's own run gives 39.16 mW against
+81.68 mW.
+
+The signal wire is 223,140 um against the goal of at most 222,629 um
+(release 2.0 plus 2%). The clock nets take 2.9 mm more than release 2.0's,
+because each logic gate heads a branch of its own over flops spread through
+their region. About 900 more hold cells than release 2.0 sit on the scan
+inputs of flops whose scan neighbours hang behind other gates, since the
+chains are stitched by place and not by gate. The three attempts of r23
+worked on the macro gates and the tree instead:
+
+* T4 tried each macro gate on every nearby tree net. That fixed the skew,
+  and the wire went over the goal (223,172 um).
+* T5 kept each macro gate on the nearest net within 15 ps of the registers'
+  mean arrival. It was taken.
+* T6 let the clock tree copy logic gates near their flops. The tool made no
+  copy, so T6 equals T5 and changed nothing.
+
+None of the three went at the cause. T2 met the goal at 222,409 um but failed
+the skew limit by 47 ps. The next level, ``txgb_sp`` (release 3.0), takes
+the cause up from its first placement: the scan chains are stitched so that
+the flops behind one gate are consecutive, and each gate's flops are placed
+together.
+
+``make check-model-lp`` fails on ``ring_capture`` and ``ring_shift`` hold,
+with the model on the safe side, as in release 2.0. The trial top of two
+release 2.1 copies (``make lp-top-trial``) passes its DRC and route checks
+and fails its timing comparison on the ring's hold, for the same cause
+(r23). The skew and latency reports of release 2.1 are
+``runs/r24_lane_skew.txt`` and ``runs/r24_latency.txt``.
+
+Sign-off's mutant draw holds release 2.0's mutations. One survivor, bank 1's
+read enable pin held high, is redundant once the read gate gives the macro
+no edge outside a read. The gating bench catches it, but sign-off's mutant
+runs use the locked bench alone.
+
+``core_clk``'s insertion delay is 331.4 ps at SS, 18.6 ps under its limit,
+against 281.7 ps in release 2.0, and the lane 0 and 1 windows pass by
+0.67 ps at FF. The link-stopped power run leaves the flops without a reset
+unknown, as the netlist comes up, and both releases are measured the same
+way.
