@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Usage: tools/gating.sh SRC_DIR OUT_DIR [RELEASE]
-# Runs the clock gating bench in poppy on the sources under SRC_DIR. RELEASE is 2.1 (the default)
-# or 2.0, whose logic groups have no gated clock. GATING_TIMEOUT bounds a run in seconds, and
-# GATING_JOBS runs go side by side on one thread each.
+# Runs the clock gating bench in poppy on the sources under SRC_DIR. RELEASE is 2.1 (the default),
+# 2.0, whose logic groups have no gated clock, or 3.0, whose banks are single-port SRAMs with one
+# clock pin each. GATING_TIMEOUT bounds a run in seconds, and GATING_JOBS runs go side by side on
+# one thread each.
 set -uo pipefail
 
 if [ $# -lt 2 ] || [ $# -gt 3 ]; then
@@ -22,19 +23,29 @@ fail_setup() {
   exit 1
 }
 
+bench=$root/eco/txgb_lp_gating.sv
+shift_top=txgb_lp_shift_tb
+list_name=design.json
 case $release in
   2.1) defines=() ;;
   2.0) defines=(+define+TXGB_LP_UNGATED) ;;
-  *) fail_setup "release $release is neither 2.0 nor 2.1" ;;
+  3.0)
+    defines=()
+    bench=$root/eco/txgb_sp_gating.sv
+    shift_top=txgb_sp_shift_tb
+    list_name=eco/txgb_sp.json
+    ;;
+  *) fail_setup "release $release is not 2.0, 2.1 or 3.0" ;;
 esac
 
 # FILE LIST
+# A level's list names files under its build folder, so only the part below src/ is kept.
 names=$(python3 -c '
-import json, sys
+import json, re, sys
 for name in json.load(open(sys.argv[1]))["files"]:
-    print(name)
-' "$root/design.json") || fail_setup "design.json could not be read"
-[ -n "$names" ] || fail_setup "design.json names no design files"
+    print(re.sub(r"^build/[^/]+/src/", "", name))
+' "$root/$list_name") || fail_setup "$list_name could not be read"
+[ -n "$names" ] || fail_setup "$list_name names no design files"
 mapfile -t design_files <<< "$names"
 [ -n "${FLOW_HOME:-}" ] || fail_setup "FLOW_HOME is not set, so the kit's cell models cannot be found"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -49,7 +60,7 @@ files_list=$out/gating.f
   echo "$src/tb/txgb_tb_pkg.sv"
   echo "$src/tb/txgb_tb_scoreboard_pkg.sv"
   echo "$src/tb/txgb_tb.sv"
-  echo "$root/eco/txgb_lp_gating.sv"
+  echo "$bench"
 } > "$files_list"
 
 missing=0
@@ -80,7 +91,7 @@ runs=(
   "credit_saturate|txgb_tb|+test=credit +then=saturate"
   "ppm|txgb_tb|+test=ppm"
   "fill|txgb_tb|+test=fill"
-  "shift|txgb_lp_shift_tb|"
+  "shift|$shift_top|"
 )
 
 # The main bench reads its golden data from tests/cases under the working folder.
