@@ -453,3 +453,126 @@ findings below.
      - minor
      - Both figures are corrected. Neither changes a decision.
      - the section's tables
+
+Single-port banks (release 3.0)
+-------------------------------
+
+The plan's own review of the derivative found S1 to S4. The specification
+with its new section, Single-port banks (release 3.0), was then given with
+the requirements alone to a reviewer who had no part in it. The reviewer
+worked every phase of reads against writes at the link's full rate with
+reads at 86%, 57% and stopped, a credit-error drop, the buffer full, each
+reset alone (``core_rst_n`` with a write held among them), link stop and
+restart and two-lane operation, and found the holding register's proof to
+hold. The macro table, the read stages, the multiplexer and enable budgets,
+the scan enable and the power per bank (0.129 mW of leakage and 2.69 pJ at a
+duty of 0.24, 0.78 mW) were recomputed and held. The findings are V1 to V7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan put the SRAM's 138 signal pins on a short side. They lie on
+       M4 along the 21.6 um side at x = 0. Turned R90 to stack four banks in
+       one column, the pin edge faces the next bank, where horizontal M4
+       cannot reach it, and four upright banks (86.4 um) exceed the core.
+     - serious
+     - Every bank stands upright (MY) with its pins east, in two columns of
+       two. The channel to lane 2's FIFO shrinks to 18.3 um of rows.
+     - the level's floorplan check (pin sides, orientation, keep-outs), its
+       first placement and global route, and the congestion map of the
+       channel (r25)
+   * - S2
+     - The SRAM's Liberty area (344.0 um2) was taken for its footprint
+       (361.2 um2), so the placed blockage grows by 321 um2, not 275 um2.
+     - minor
+     - The outline comes from the synthesized area and the placed density
+       from the footprints, both given in the section.
+     - the section's outline derivation and the floorplan check's
+       utilization figure, 60.6% with the footprints (r25)
+   * - S3
+     - With ``rd_ptr`` 5, ``wr_ptr`` 9 and nothing reserved in shift, pair 1's
+       read enable is 1, and with ``ce_in`` on the gate's enable the banks
+       take an access at a random address on every shift edge.
+     - minor
+     - ``ce_in`` is the gate's enable while ``scan_en`` is low and is low in
+       shift. ``hold_valid`` clears on a drain and on ``core_rst_n`` and is
+       not behind the holding register's gate.
+     - the scan shift simulation's check that no bank ``ce_in`` rises while
+       ``scan_en`` is high, seen to fail on a hand mutant without that term,
+       and the bank bench's directed run, which resets the core while a
+       write is held
+   * - S4
+     - 51.83 mW plus 5% is 54.42 mW, and the limit said 54.5 mW.
+     - minor
+     - The locked ceiling is 54.4 mW.
+     - sign-off's power check
+   * - V1
+     - The requirements give 52% utilization, and at 52% the outline would
+       be 174.0 x 87.0 um (15,133 um2), over the 13,900 um2 ceiling.
+     - serious
+     - None. The 52% fixed release 1.1's outline. The derivatives from
+       release 2.0 on are held to 60% by the measure that fixed it, as their
+       locked limits state, and the section now says so.
+     - the floorplan check's frozen outline and utilization
+   * - V2
+     - With the bank gates as sinks, a macro clock arrives late by the gate's
+       30 to 70 ps, while its address and data change about 60 ps after the
+       registers' edge at FF, so 292 macro inputs could miss hold by 30 to
+       75 ps and need 600 to 1,450 hold cells.
+     - serious
+     - The tree takes each macro gate as a sink with the time behind it and
+       starts it early by that much, and hold repair covers any remainder.
+       The cell area estimate takes about 50 um2 of hold cells more.
+     - the clock tree stage's hold report at FF and sign-off's hold check at
+       FF (r25)
+   * - V3
+     - The die is 2.7% longer, not 2.3%, the west bank column's 272 nets now
+       cross a macro 16.72 um wide (about 2,270 um more), and clock wire was
+       taken off a figure that counts it, so the expected wire is about
+       231,300 um against a goal of 232,560 um.
+     - minor
+     - The estimate is 231,500 um and the goal 236,130 um, written before
+       the level's first sign-off run.
+     - sign-off's wire figure and the level's goal (r25)
+   * - V4
+     - The holding registers' load duty of 0.03 holds only for independent
+       traffic. With a write and a read in every cycle an even number of
+       entries apart, a register loads in every cycle.
+     - minor
+     - The power table gives the range. The total stays under 54.4 mW.
+     - sign-off's power check on the workload
+   * - V5
+     - By the proof, one pair loads only while the other drains, so one
+       shared holding register would do, and the second costs 135 flops
+       (about 49 um2) and a gate.
+     - minor
+     - None. A shared register needs a pair select on its load and in front
+       of both pairs' macro inputs, one more multiplexer level on the
+       macros' setup paths for about 1% of the cell area, and each pair's
+       register keeps the two pairs' paths apart.
+     - the bank bench's checks of every drain
+   * - V6
+     - The new hazards have no test, while the section says the locked bench
+       runs unchanged: a core reset with a write held, a credit drop right
+       after a load, a lane reset with a write held, full rate at an even and
+       an odd distance, and the ten phases that cannot occur.
+     - minor
+     - The bank bench runs beside every run of the locked bench and in a
+       directed run of its own, asserts the ten phases that cannot occur and
+       reports the phases hit.
+     - the bank bench and its hand mutants (r25)
+   * - V7
+     - The section gave the channel to lane 2's FIFO as about 18 um without
+       its place, and left the gap between the bank columns out, through
+       which alone the west column's pins are reached.
+     - minor
+     - The section gives both from the frozen outline: 15.68 um between the
+       columns and 18.3 um of rows to lane 2's FIFO.
+     - the floorplan report and the congestion map (r25)

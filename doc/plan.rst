@@ -1561,6 +1561,16 @@ of uncertainty, 55 ps of setup with the derate, and the clock lead of the
 macro's gated pin, which is negative, since the gate delays the macro's
 clock.
 
+Hold at the macro inputs needs care at FF. Each bank's clock passes its gate,
+about 30 to 70 ps, so a macro clock pin hung on the registers' leaf level would
+see the edge late, while its address and data change about 60 ps after the
+registers' edge, against 55 ps of hold with the derate and 10 ps of
+uncertainty. The bank gates are therefore sinks of the tree with the time
+behind them (section Gated groups in placement and scan), so the tree takes
+each gate's input early by the gate's delay and the macro pin meets the
+registers' arrival. Hold repair covers any remainder at the 292 macro inputs,
+and the clock tree stage's FF hold report on the bank pins shows it.
+
 Latency with the buffers empty is unchanged, because the first read of an
 entry comes at least one cycle after its write and an empty buffer has no
 read for the write to meet.
@@ -1671,8 +1681,10 @@ workload at TT.
      - four bank gates fewer, two holding register gates more
    * - sequential cells
      - 3.69
-     - 3.73
+     - 3.73 to 3.9
      - 270 holding register flops behind gates at a load duty of about 0.03
+       on the workload, and up to 1 where writes and reads run an even
+       number of entries apart
    * - combinational cells
      - 4.11
      - 4.18
@@ -1692,7 +1704,8 @@ Outline
 
 The outline is sized as release 2.0's was: a 2:1 rectangle, long axis west
 to east, with the synthesized cells and macros at 60% of the core and a 2.16
-um inset. Release 2.1's synthesis has 4,658.0 um2 of cells. The holding
+um inset. The 52% of the first outline fixed release 1.1's die, and the
+derivatives from release 2.0 on are held to 60% by their own limits. Release 2.1's synthesis has 4,658.0 um2 of cells. The holding
 registers add about 272 flops and the multiplexers about 30 um2, so we
 expect about 4,770 um2 of cells. The macros' Liberty area is
 4 x 344.0 + 5 x 229.3 = 2,522.6 um2. For about 7,290 um2 the core is about
@@ -1704,6 +1717,13 @@ more than their Liberty area. The exact outline is fixed from the level's
 first synthesis at its RTL freeze, rounded as release 2.0's, and the
 floorplan check fails on any other.
 
+The first synthesis has 4,817.4 um2 of cells and 7,340.0 um2 with the macros,
+so 60% needs a core of 12,233.3 um2 and W = 162.91 um. We round the height
+to the row pair grid (0.54 um), which puts the die at 163.08 x 81.54 um
+(13,297.5 um2) and the core at (2.16, 2.16) to (160.92, 79.38) um. The
+synthesized area fills 59.9% of the core by Liberty areas, and 60.6% with the
+macros' footprints, which is the figure of the floorplan check.
+
 Floorplan
 ~~~~~~~~~
 
@@ -1713,8 +1733,13 @@ that writes and reads it. Four upright banks take 86.4 um, more than the
 core's height of about 77 um, so they stand in two columns of two at the
 west, each column centred on the core's middle, as the register files did.
 The columns are 16.72 um wide instead of 8.36 um, so the east bank column
-ends about 17 um further east, and the rows between it and lane 2's FIFO
-shrink from about 31 um to about 18 um. That channel carries the framer, the
+ends about 17 um further east. On the frozen outline the west column stands
+at x = 17.71 um and the east column at 50.11 um, 15.68 um apart, a channel
+that holds the west column's pins and one tapped row piece. The east column
+ends at 66.83 um and lane 2's FIFO begins at 89.42 um, so the rows between
+their halos shrink from about 31 um to 18.3 um. The SRAM blocks M1 to M4 up
+to its pin edge, so the west column's 138 pins are reached only from the
+channel between the columns. That channel carries the framer, the
 scrambler and the RS encoder, so its congestion is judged on the first
 placement and global route, with a map of the channel. The FIFO columns, the
 pin order, the grid and the lane output columns stay as in release 2.1.
@@ -1728,15 +1753,23 @@ cells sat on scan inputs of flops whose scan neighbours hang behind other
 gates, where the two clocks differ by up to the tree's skew (r23). Release
 3.0 goes at both from its first placement:
 
-- After the first placement, each logic gate's flops get a placement region
-  around their centre, sized for their area at the placement density, so the
-  timing-driven placement keeps them together and the gate's branch stays
-  short.
 - The scan chains are stitched so that the flops behind one gate are
   consecutive in their chain. A chain still covers its strip of the core,
-  and the groups follow each other in the strip's walking order.
-- The bank gates are built into the clock tree as its sinks from the start,
-  and the macro clock pins are no longer hung on trunk nets after the tree.
+  and each group follows the walking order from the place of its first flop.
+  The placement report counts the scan paths that cross from one gated
+  branch to another.
+- The macro gates are built into the clock tree as its sinks from the start,
+  with the stronger gate cell at their pins, and the tree balances the time
+  behind them. The macro clock pins are no longer hung on trunk nets after
+  the tree.
+- Each gate's flops were to be placed together. On release 2.1's netlist a
+  placement region for each control store group cost 41% more wire length
+  at the placement density and 86% at 0.4, since the placer keeps other cells
+  out of a region, and gathering each group before the timing-driven
+  placement cost 9% with the groups' spans unchanged (r25). The control
+  store's flops follow their read multiplexers and the broadcast write data,
+  so the placer keeps its own spread, and the placement report gives each
+  group's span.
 
 The wire and the hold cells are reported by cause against release 2.1's.
 
@@ -1747,11 +1780,13 @@ Every target of release 2.1 holds, at SS and FF in both modes. The project's
 own goals stand in the level's sign-off configuration:
 
 - the outline, as an exact range, from the RTL freeze;
-- cell area at most 2% over the estimate of 5,950 um2, that is release
+- cell area at most 2% over the estimate of 6,000 um2, that is release
   2.1's 5,816.4 um2 plus about 135 um2 of holding registers and
-  multiplexers after the scan swap, so at most 6,069 um2;
-- signal wire at most 2% over the estimate of 228,000 um, that is release
-  2.1's 223,140 um scaled by the 2.3% longer die, less part of the gated
-  branches' extra clock wire, so at most 232,560 um;
+  multiplexers after the scan swap and about 50 um2 of hold cells at the
+  macro inputs, so at most 6,120 um2;
+- signal wire at most 2% over the estimate of 231,500 um, that is release
+  2.1's 223,140 um scaled by the 2.7% longer die (229,200 um) with 2,300 um
+  more where the west bank column's 272 signal nets cross a macro twice as
+  wide, so at most 236,130 um;
 - hold cells recorded against release 2.1's 3,633;
 - power recorded as a ratio to release 2.1's 51.83 mW.
