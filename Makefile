@@ -20,6 +20,7 @@ include eco/txgb_eco1.mk
 include eco/txgb_spares.mk
 include eco/txgb_eco2.mk
 include eco/txgb_lp.mk
+include eco/txgb_sp.mk
 include tools/eco.mk
 
 # TARGETS
@@ -41,15 +42,16 @@ handoff: $(HANDOFF_VIEWS)
 # The reference model against its cases, the bench on the RTL, the flow through
 # global placement with its checks, equivalence of the placed netlist, the
 # early sign-off of the placed layout, ECO 1's and ECO 2's model and bench on
-# their patched sources, ECO 2's status-handshake bench, the compact level
-# through placement with its checks, early sign-off and equivalence, and the
-# gated level likewise with its gating bench. Each sign-off run has its own
-# folder, because a run empties it.
+# their patched sources, ECO 2's status-handshake bench, release 2.1's gating
+# bench, and the single-port level through placement with its checks, early
+# sign-off, equivalence, bank bench and gating bench. The compact and gated
+# levels are no longer placed here, to keep the run near 20 minutes. Each
+# sign-off run has its own folder, because a run empties it.
 SIGNOFF ?= signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: model-check function place check equiv-placed early eco1-model eco1-function eco2-model eco2-function \
-  eco2-handshake compact-check compact-early compact-equiv lp-gating lp-check lp-early lp-equiv
+  eco2-handshake lp-gating sp-bank sp-gating sp-check sp-early sp-equiv
 
 model-check:
 	python3 model/check_model.py
@@ -62,18 +64,19 @@ early: $(BUILD)/place/txgb_placed.def
 
 # SIGN-OFF
 # Every result from the RTL to the GDS, the sign-off command, and the project's
-# own checks of what it does not measure, for release 1.1, ECO 2 (release 1.4),
-# the compact level (release 2.0) and the gated level (release 2.1). The
-# layouts of releases 1.2 and 1.3 are built on the way, as ECO 2's start, but
-# their own sign-off (make signoff-eco1, make signoff-spares) is left out to
-# keep the run short. Each runs whatever the others give.
+# own checks of what it does not measure, for release 1.1, the gated level
+# (release 2.1) and the single-port level (release 3.0). The compact level
+# (release 2.0) is built for release 2.1's link-stopped comparison, but its own
+# sign-off (make signoff-compact) is left out to keep the run short, as are
+# those of releases 1.2 to 1.4 (make signoff-eco1, signoff-spares,
+# signoff-eco2). Each runs whatever the others give.
 signoff: final
 	status=0; \
 	$(SIGNOFF) run signoff/txgb.toml || status=1; \
 	$(MAKE) --no-print-directory reports || status=1; \
-	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
-	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory compact || status=1; \
 	$(MAKE) --no-print-directory signoff-lp || status=1; \
+	$(MAKE) --no-print-directory signoff-sp || status=1; \
 	exit $$status
 
 clean-layout:

@@ -4,9 +4,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The register file macros have a typical view only.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+# The macros have a typical view only. Each level links either the register
+# file or the SRAM as its bank, so the list is taken quietly.
+set typical_macros [get_lib_cells -quiet {*/fakeregfile_128x64 */fakeram7_128x64 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $typical_macros
+set_timing_derate -late -cell_delay 1.10 $typical_macros
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -165,21 +165,32 @@ detailed_placement
 global_connect
 
 # MACRO CLOCK PINS
-# The register files' clock pins are taken off the clock nets, so that the
-# tree builder does not give them a tree of their own, and are hung on the
-# register tree afterwards. A pin behind a clock gate keeps its gate, and the
-# gate's clock pin is taken off instead.
+# The macros' clock pins are taken off the clock nets, so that the tree
+# builder does not give them a tree of their own, and are hung on the register
+# tree afterwards. A pin behind a clock gate keeps its gate, and the gate's
+# clock pin is taken off instead. Where the level builds its macro gates into
+# the tree, each gate takes the stronger cell and stands at its pin before the
+# tree is built, and the tree takes the gate as a sink with the time behind it.
 set macro_clock_pins {}
+set leaf_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {rclk wclk}} {
+    if {[[$iterm getMTerm] getName] ni {rclk wclk clk}} {
       continue
     }
     set driver [[$iterm getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gated [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+    if {$gated && $macro_gates_in_tree} {
+      set gate [$driver getInst]
+      set box [$iterm getBBox]
+      $gate swapMaster [$db findMaster $macro_gate_cell]
+      $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $gate setPlacementStatus PLACED
+      lappend leaf_gates [$gate getName]
+    } elseif {$gated} {
       set gate_clock [[$driver getInst] findITerm CLK]
       lappend macro_clock_pins [list $iterm [$gate_clock getNet] [$driver getInst]]
       $gate_clock disconnect
@@ -196,6 +207,10 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 set_cts_config -skip_nets [lmap net $tree_skips {$net getName}]
+if {[llength $leaf_gates]} {
+  detailed_placement
+  set_cts_config -leaf_gates [get_cells $leaf_gates]
+}
 clock_tree_synthesis -max_skew $clock_max_skew
 
 # MACROS ON THE REGISTER TREE

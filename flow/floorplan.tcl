@@ -11,7 +11,7 @@ set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match fakeregfile_* [$master getName]]} {
+  if {[$master getName] in $macro_masters} {
     set macro_area [expr {$macro_area + [master_area $master]}]
     lappend macros $inst
   } elseif {[$master isBlock]} {

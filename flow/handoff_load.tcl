@@ -17,7 +17,7 @@ foreach corner $corners {
       read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_$group
     }
   }
-  foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+  foreach macro {fakeregfile_128x64 fakeram7_128x64 fakeregfile_64x64} {
     read_liberty -corner $corner $platform_dir/lib/NLDM/$macro.lib
   }
 }

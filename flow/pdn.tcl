@@ -33,7 +33,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # MACRO GRIDS
 # Each macro's M4 supply pins meet M5 straps of its own, which join the core's M6.
-define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -voltage_domains CORE \
+define_pdn_grid -name macros -macro -cells {fakeregfile_.* fakeram7_.*} -voltage_domains CORE \
   -halo $macro_grid_halo -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width [dict get $macro_m5_strap width] \
   -spacing [dict get $macro_m5_strap spacing] -pitch [dict get $macro_m5_strap pitch] \

@@ -1,6 +1,7 @@
 set previous_stage pdn
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/geometry.tcl
+source $flow_dir/lib/gates.tcl
 
 set block [ord::get_db_block]
 set place_dir $build_dir/place
@@ -128,6 +129,15 @@ foreach net {VDD VSS} {
   puts $summary [format "ir_drop_%s_pct %.2f" $net [expr {100.0 * $worst / $supply_voltage}]]
 }
 
+puts $summary "scan_gate_changes $scan_gate_changes"
+if {$scan_order_by_gate} {
+  dict for {gate flops} [logic_gate_groups] {
+    set xs [lmap flop $flops {lindex [centre_of $flop] 0}]
+    set ys [lmap flop $flops {lindex [centre_of $flop] 1}]
+    puts $summary [format "gate_group %s flops %d span_um %.1f %.1f" [$gate getName] [llength $flops] \
+      [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  }
+}
 puts $summary [format "runtime_s %.1f" [expr {([clock milliseconds] - $flow_start) / 1000.0}]]
 close $summary
 

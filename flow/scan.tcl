@@ -127,6 +127,12 @@ if {$scan_step eq "swap"} {
   set column_width 10.0
   set chains {}
   set chain_index 0
+  set flop_gate [dict create]
+  dict for {gate flops} [logic_gate_groups] {
+    foreach flop $flops {
+      dict set flop_gate $flop $gate
+    }
+  }
   foreach {clock count} $scan_domains {
     set flops {}
     foreach inst [dict get $scan_insts $clock] {
@@ -160,6 +166,28 @@ if {$scan_step eq "swap"} {
         lappend order [lindex $entry 0]
       }
 
+      # Where the level asks for it, the flops behind one gate follow each
+      # other from the place of the first of them in the walk, so that a scan
+      # path crosses from one gated branch to another only between groups.
+      if {$scan_order_by_gate} {
+        set members [dict create]
+        foreach inst $order {
+          if {[dict exists $flop_gate $inst]} {
+            dict lappend members [dict get $flop_gate $inst] $inst
+          }
+        }
+        set grouped {}
+        foreach inst $order {
+          if {![dict exists $flop_gate $inst]} {
+            lappend grouped $inst
+          } elseif {[dict exists $members [dict get $flop_gate $inst]]} {
+            lappend grouped {*}[dict get $members [dict get $flop_gate $inst]]
+            dict unset members [dict get $flop_gate $inst]
+          }
+        }
+        set order $grouped
+      }
+
       set last [expr {[llength $order] - 1}]
       set end $last
       while {$end >= 0 && [captures_crossing [lindex $order $end] $clock]} {
@@ -177,6 +205,21 @@ if {$scan_step eq "swap"} {
       incr chain_index
     }
   }
+
+  # A scan path between flops behind different gates, or between a gated and
+  # an ungated flop, crosses branches of the tree and may need hold cells.
+  set scan_gate_changes 0
+  foreach chain $chains {
+    set previous_gate ""
+    foreach inst [lindex $chain 2] {
+      set gate [expr {[dict exists $flop_gate $inst] ? [dict get $flop_gate $inst] : ""}]
+      if {$inst ne [lindex $chain 2 0] && $gate ne $previous_gate} {
+        incr scan_gate_changes
+      }
+      set previous_gate $gate
+    }
+  }
+  puts "Scan paths between gated branches: $scan_gate_changes"
 
   # STITCHING
   # SDFH has only QN, so every stage inverts the shifted bit. A chain of odd

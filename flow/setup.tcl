@@ -47,6 +47,10 @@ if {[file exists $netlist_file]} {
       lappend cell_flavours $flavour
     }
   }
+  # Release 3.0 builds its banks from the single-port SRAM.
+  if {[regexp {\mfakeram7_128x64\M} $netlist_text]} {
+    set macro_masters {fakeram7_128x64 fakeregfile_64x64}
+  }
   unset netlist_text
 }
 
@@ -83,7 +87,9 @@ if {"SL" in $layout_flavours} {
 
 # FLOORPLAN
 # Outline, channels and spare-cell grid belong to the level, txgb for
-# releases 1.0 to 1.4, txgb_compact for release 2.0 and txgb_lp for release 2.1.
+# releases 1.0 to 1.4, txgb_compact for release 2.0, txgb_lp for release 2.1
+# and txgb_sp for release 3.0. The three settings below are off for the levels
+# before release 3.0, which keep their layouts.
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "txgb"}]
 set core_margin 2.16              ;# die to core, on the row pair and M4 grids
 set site_name asap7sc7p5t
@@ -92,6 +98,9 @@ set tapped_row_width 14.0         ;# shorter row pieces beside a macro get no ta
 set row_end_margin 1.08           ;# end caps of a row piece, rounded up to the row pair
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set scan_order_by_gate 0          ;# flops behind one gate consecutive in their chain
+set macro_gates_in_tree 0         ;# macro gates as sinks of the clock tree, not hung after it
+set setup_margin 0                ;# ps of setup slack that repair keeps in hand
 source $flow_dir/levels/$level.tcl
 set pin_layer_side M4             ;# west and east edges
 set pin_layer_top M5              ;# north and south edges
@@ -133,7 +142,6 @@ set place_density_margin 0.05
 set clock_wire_layer M5
 set clock_max_skew 40
 set hold_margin 10
-set setup_margin 0
 set macro_gate_cell ICGx4_ASAP7_75t_R
 set macro_gate_reach 40.0          ;# um from a gate to a pin of the tree net that feeds it
 set macro_gate_tolerance 15.0      ;# ps from the registers' mean arrival, a fifth of the skew limit

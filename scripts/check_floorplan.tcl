@@ -41,6 +41,9 @@ set frozen_outlines {
   txgb_lp {
     die {0 0 158.76 79.38} core {2.16 2.16 156.60 77.22} area {12602 12603} utilization 60.0
   }
+  txgb_sp {
+    die {0 0 163.08 81.54} core {2.16 2.16 160.92 79.38} area {13297 13298} utilization 60.0
+  }
 }
 if {![dict exists $frozen_outlines $level]} {
   error "level $level has no frozen outline"

@@ -89,7 +89,7 @@ class Netlist:
             pins = {pin: split_bits(net) for pin, net in CONNECTION.findall(connections)}
             self.cells[instance] = cell
             base = cell.split("_ASAP7")[0]
-            if cell.startswith("fakeregfile"):
+            if cell.startswith(("fakeregfile", "fakeram7")):
                 for pin, nets in pins.items():
                     for bit, net in enumerate(reversed(nets)):
                         name = f"{instance}/{pin}[{bit}]"

@@ -66,7 +66,7 @@ if {$role eq "flat"} {
       read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_$group
     }
   }
-  foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+  foreach macro {fakeregfile_128x64 fakeram7_128x64 fakeregfile_64x64} {
     read_liberty $platform_dir/lib/NLDM/$macro.lib
   }
   read_verilog $::env(TRIAL_BLOCK_NETLIST)

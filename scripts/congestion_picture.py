@@ -44,13 +44,13 @@ def main():
                 db.Box(die[0], die[1], die[0] + frame, die[3]), db.Box(die[2] - frame, die[1], die[2], die[3])):
         top.shapes(layers["die"]).insert(box)
 
-    # Rows as one grey field, macros by the register files' LEF sizes
+    # Rows as one grey field, macros by their LEF sizes
     for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
         x, y, _, count, step = match.groups()
         top.shapes(layers["cells"]).insert(db.Box(int(x), int(y), int(x) + int(count) * int(step), int(y) + dbu * 27 // 100))
-    sizes = {"fakeregfile_128x64": (8.36, 33.6), "fakeregfile_64x64": (8.36, 28.0)}
+    sizes = {"fakeregfile_128x64": (8.36, 33.6), "fakeram7_128x64": (16.72, 21.6), "fakeregfile_64x64": (8.36, 28.0)}
     components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
-    for match in re.finditer(r"- \S+ (fakeregfile_\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components):
+    for match in re.finditer(r"- \S+ (fake(?:regfile|ram7)_\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components):
         master, x, y = match.groups()
         width, height = (round(value * dbu) for value in sizes[master])
         top.shapes(layers["macro"]).insert(db.Box(int(x), int(y), int(x) + width, int(y) + height))

@@ -43,7 +43,7 @@ def draw(text, window, offset, sizes, cell_names, net_names, layer):
         name, master, x, y, _ = match.groups()
         if master not in sizes or master.startswith(("FILLER", "TAP")):
             continue
-        target = "macro" if master.startswith("fakeregfile") else "cell"
+        target = "macro" if master.startswith(("fakeregfile", "fakeram7")) else "cell"
         width, height = (round(value * dbu) for value in sizes[master])
         box = db.Box(int(x), int(y), int(x) + width, int(y) + height)
         if inside(box):
@@ -100,7 +100,7 @@ def main():
 
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef"
     sizes = read_sizes([platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in "R L SL".split()]
-                       + [platform / "fakeregfile_128x64.lef", platform / "fakeregfile_64x64.lef"])
+                       + [platform / "fakeregfile_128x64.lef", platform / "fakeram7_128x64.lef", platform / "fakeregfile_64x64.lef"])
 
     layout = db.Layout()
     top = layout.create_cell("picture")

@@ -42,7 +42,7 @@ def read_sizes(lef_files):
 def platform_sizes():
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef"
     return read_sizes([platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in "R L SL".split()]
-                      + [platform / "fakeregfile_128x64.lef", platform / "fakeregfile_64x64.lef"])
+                      + [platform / "fakeregfile_128x64.lef", platform / "fakeram7_128x64.lef", platform / "fakeregfile_64x64.lef"])
 
 
 def draw_def(top, layer, def_file, sizes, dbu, x_offset=0):
@@ -68,7 +68,7 @@ def draw_def(top, layer, def_file, sizes, dbu, x_offset=0):
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(int(x) + x_offset, int(y), int(x) + x_offset + width, int(y) + height)
-        if master.startswith("fakeregfile"):
+        if master.startswith(("fakeregfile", "fakeram7")):
             top.shapes(layer("macro")).insert(box)
             bank = re.search(r"u_bank(\d)", name)
             fifo = re.search(r"u_fifo(\d)\..*u_ram(\d)", name)

@@ -52,7 +52,7 @@ def prepare(args):
     # The bench takes the own macro models and the kit's models of the cells in the RTL.
     stdcell = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/verilog/stdcell"
     models = [str(stdcell / "asap7sc7p5t_INVBUF_RVT_TT_201020.v"), str(stdcell / "asap7sc7p5t_SEQ_RVT_TT_220101.v")]
-    models += [str(path) for path in sorted(Path("rtl/models").glob("*.v"))]
+    models += [str(path) for path in sorted(Path(args.models).glob("*.v"))]
     sources = models + design["files"] + bench["files"]
     for path in sources:
         if not Path(path).is_file():
@@ -287,6 +287,7 @@ def main():
     step = steps.add_parser("prepare")
     step.add_argument("--report", required=True)
     step.add_argument("--work", required=True)
+    step.add_argument("--models", default="rtl/models", help="folder of the macros' simulation models")
     step = steps.add_parser("judge")
     step.add_argument("--work", required=True)
     step.add_argument("--report", required=True)

@@ -4,7 +4,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+foreach macro {fakeregfile_128x64 fakeram7_128x64 fakeregfile_64x64} {
   read_lef $platform_dir/lef/$macro.lef
 }
 if {[info exists ::env(PICTURE_LEFS)]} {

@@ -15,7 +15,7 @@ def platform_files(platform):
     for flavour in ("R", "L", "SL"):
         lefs.append(os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef"))
         gds.append(os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds"))
-    for macro in ("fakeregfile_128x64", "fakeregfile_64x64"):
+    for macro in ("fakeregfile_128x64", "fakeram7_128x64", "fakeregfile_64x64"):
         lefs.append(os.path.join(platform, "lef", f"{macro}.lef"))
     return lefs, gds
 
@@ -25,7 +25,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--black-boxes", default=r"fakeregfile_.*",
+    parser.add_argument("--black-boxes", default=r"fakeregfile_.*|fakeram7_.*",
                         help="cells that may stay empty, as a regular expression")
     parser.add_argument("--lef", action="append", default=[], help="a further LEF, such as a block's abstract")
     parser.add_argument("--gds", action="append", default=[],

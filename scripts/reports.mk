@@ -22,6 +22,10 @@ XPROP_SUBSTITUTE ?=
 # The port on every clock gate's test enable: test_mode up to release 2.0, scan_en from 2.1.
 SCAN_TEST_ENABLE ?= test_mode
 
+# The macros' simulation models, and further checks bound into the scan shift run.
+MACRO_MODELS ?= rtl/models
+SCAN_EXTRA ?=
+
 REPORT_CHECKS := check-scan check-xprop check-slvt check-clocks check-gates check-lane-skew check-latency
 .PHONY: reports $(REPORT_CHECKS)
 
@@ -49,16 +53,17 @@ endef
 check-scan:
 	@rm -f $(REPORT_DIR)/scan.txt $(REPORT_DIR)/scan/scan.log* $(REPORT_DIR)/scan/outside.txt
 	python3 scripts/scan_check.py prepare --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
-	  --work $(REPORT_DIR)/scan --report $(REPORT_DIR)/scan.txt
+	  --work $(REPORT_DIR)/scan --report $(REPORT_DIR)/scan.txt --models $(MACRO_MODELS) $(addprefix --extra ,$(SCAN_EXTRA))
 	$(call four_state_run,txgb_scan_tb,$(REPORT_DIR)/scan/scan.f,$(REPORT_DIR)/scan/scan.log)
 	python3 scripts/scan_check.py judge --log $(REPORT_DIR)/scan/scan.log --netlist $(SCAN_NETLIST) \
-	  --work $(REPORT_DIR)/scan --report $(REPORT_DIR)/scan.txt --test-enable $(SCAN_TEST_ENABLE)
+	  --work $(REPORT_DIR)/scan --report $(REPORT_DIR)/scan.txt --test-enable $(SCAN_TEST_ENABLE) \
+	  $(if $(SCAN_EXTRA),--macro-check)
 
 # FOUR-STATE RESET
 check-xprop:
 	@rm -f $(REPORT_DIR)/xprop.txt $(REPORT_DIR)/xprop/xprop.log*
 	python3 scripts/xprop_check.py prepare --work $(REPORT_DIR)/xprop --report $(REPORT_DIR)/xprop.txt \
-	  $(if $(XPROP_SUBSTITUTE),--substitute $(XPROP_SUBSTITUTE))
+	  --models $(MACRO_MODELS) $(if $(XPROP_SUBSTITUTE),--substitute $(XPROP_SUBSTITUTE))
 	$(call four_state_run,txgb_xprop_tb,$(REPORT_DIR)/xprop/xprop.f,$(REPORT_DIR)/xprop/xprop.log)
 	python3 scripts/xprop_check.py judge --log $(REPORT_DIR)/xprop/xprop.log --report $(REPORT_DIR)/xprop.txt
 
@@ -111,7 +116,8 @@ LATENCY_PIN_SOURCE = $(if $(wildcard $(FINAL_DEF)),--pin-report $(REPORT_DIR)/la
 
 check-latency: $(if $(wildcard $(FINAL_DEF)),$(REPORT_DIR)/lane_skew_SS.txt)
 	@rm -f $(REPORT_DIR)/latency.txt
-	python3 scripts/latency_check.py prepare --work $(REPORT_DIR)/latency --report $(REPORT_DIR)/latency.txt
+	python3 scripts/latency_check.py prepare --work $(REPORT_DIR)/latency --report $(REPORT_DIR)/latency.txt \
+	  --models $(MACRO_MODELS)
 	for arguments in $(REPORT_DIR)/latency/run_*.f; do \
 	  $(call four_state_run,txgb_tb,$$arguments,$${arguments%.f}.log); \
 	done

@@ -139,7 +139,7 @@ def prepare(args):
             copy = work / "models" / f"asap7sc7p5t_{group}_{flavour}.v"
             copy.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
             models.append(str(copy))
-    models += [str(path) for path in sorted(Path("rtl/models").glob("*.v"))]
+    models += [str(path) for path in sorted(Path(args.models).glob("*.v"))]
 
     # CHAIN ENDS
     # The bit at scan_out is the last flop's state, inverted by its QN and by any inverters
@@ -204,8 +204,11 @@ def prepare(args):
     lines += [f"assign probe_qn[{index}] = dut.\\{name} .QN;" for index, (_, _, _, name) in enumerate(probes)]
     (work / "txgb_scan_probes.svh").write_text("\n".join(lines) + "\n")
 
-    arguments = models + [args.netlist, "tb/txgb_scan_tb.sv", f"+incdir+{work}",
-                          "+define+SCAN_PROBES"] + plusargs
+    for extra in args.extra:
+        if not Path(extra).is_file():
+            fail(f"bound check {extra} is missing")
+    arguments = models + [args.netlist, "tb/txgb_scan_tb.sv"] + args.extra + [f"+incdir+{work}",
+                                                                           "+define+SCAN_PROBES"] + plusargs
     (work / "scan.f").write_text("\n".join(arguments) + "\n")
     print(f"scan run prepared: {sum(len(entry['flops']) for entry in chains.values())} flops in {CHAINS} chains")
 
@@ -219,6 +222,7 @@ def judge(args):
     results = {}
     probes = None
     passed = False
+    macro_check = None
     failures = []
     for line in log.read_text(errors="replace").splitlines():
         if not line.startswith("SCAN"):
@@ -231,6 +235,8 @@ def judge(args):
             probes = [int(value) for value in probe_match.groups()]
         elif line == "SCAN PASS":
             passed = True
+        elif args.macro_check and line.startswith("SCAN CE "):
+            macro_check = line[len("SCAN CE "):]
         elif line.startswith("SCAN FAIL"):
             failures.append(line[len("SCAN FAIL "):])
         else:
@@ -253,6 +259,10 @@ def judge(args):
         failures.append(f"flop states: {probes[1]} of {probes[0]} wrong, for {flops} listed flops")
     if not passed:
         failures.append("the bench did not pass")
+    if args.macro_check and macro_check is None:
+        failures.append("no verdict of the bound macro check")
+    elif args.macro_check and not macro_check.startswith("PASS"):
+        failures.append(f"macro check: {macro_check}")
 
     report = [f"Scan shift simulation of {args.netlist}", "",
               f"{'chain':>5} {'flops':>6} {'inversion':>9} {'compared':>9} {'wrong':>6}"]
@@ -280,6 +290,8 @@ def judge(args):
         failures.append(f"clock gate {gate[0]}: test enable comes from {' '.join(gate[1:])}, "
                         f"not from {args.test_enable}")
     report.append(f"clock gates: {len(gates)}, of which {len(gates) - len(wrong_gates)} open on {args.test_enable}")
+    if args.macro_check:
+        report.append(f"bound macro check: {macro_check}")
     report.append("")
     report += [f"FAIL {line}" for line in failures[:20]]
     report.append(f"{'FAIL' if failures else 'PASS'} scan shift: {len(results)} chains, {flops} flops")
@@ -297,12 +309,15 @@ def main():
     step.add_argument("--chains", required=True)
     step.add_argument("--netlist", required=True)
     step.add_argument("--work", required=True)
+    step.add_argument("--models", default="rtl/models", help="folder of the macros' simulation models")
+    step.add_argument("--extra", action="append", default=[], help="a check bound into the scan bench")
     step = steps.add_parser("judge")
     step.add_argument("--log", required=True)
     step.add_argument("--netlist", required=True)
     step.add_argument("--report", required=True)
     step.add_argument("--work", required=True)
     step.add_argument("--test-enable", default="test_mode", help="port on every clock gate's test enable")
+    step.add_argument("--macro-check", action="store_true", help="the bound macro check must pass")
     args = parser.parse_args()
     global REPORT
     REPORT = args.report

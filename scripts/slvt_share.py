@@ -5,7 +5,7 @@ from collections import Counter
 from pathlib import Path
 
 LIMIT_PERCENT = 32.0
-MACROS = {"fakeregfile_128x64", "fakeregfile_64x64"}
+MACROS = {"fakeregfile_128x64", "fakeram7_128x64", "fakeregfile_64x64"}
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 # Taps, fillers and decaps carry no logic and would dilute the share, so they are not counted.

@@ -35,7 +35,7 @@ def main():
 
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lef"
     sizes = read_sizes([platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in "R L SL".split()]
-                       + [platform / "fakeregfile_128x64.lef", platform / "fakeregfile_64x64.lef"])
+                       + [platform / "fakeregfile_128x64.lef", platform / "fakeram7_128x64.lef", platform / "fakeregfile_64x64.lef"])
     text = Path(arguments.def_file).read_text()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -54,7 +54,7 @@ def main():
         if master not in sizes or master.startswith(("FILLER", "TAP")):
             continue
         width, height = (round(value * dbu) for value in sizes[master])
-        target = "macro" if master.startswith("fakeregfile") else "cell"
+        target = "macro" if master.startswith(("fakeregfile", "fakeram7")) else "cell"
         if name.startswith("spare_"):
             target = "spare"
             spares += 1

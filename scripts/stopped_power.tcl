@@ -10,8 +10,8 @@ set report_file $::env(STOPPED_REPORT)
 lassign $::env(STOPPED_WINDOW) window_start window_end
 set sdc_file constraints/txgb_func.sdc
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
-set macro_limit_mw 3.0                  ;# per register file, as the block's limits count it
+set macro_masters {fakeregfile_128x64 fakeram7_128x64 fakeregfile_64x64}
+set macro_limit_mw 3.0                  ;# per macro, as the block's limits count it
 set annotated_minimum 95.0
 
 # Writes the report and ends the session, with status 1 unless every item passed.
@@ -110,10 +110,10 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
 }
 set total_mw [expr {1e3 * [dict get $power Total total]}]
 
-# REGISTER FILES
-set macros [get_cells -quiet -filter "ref_name =~ fakeregfile_*" *]
+# MACROS
+set macros [get_cells -quiet -filter "ref_name =~ fake*" *]
 if {![llength $macros]} {
-  finish $lines [list "no register-file macros in the netlist"]
+  finish $lines [list "no macros in the netlist"]
 }
 # The instance table bypasses with_output_to_variable, so it goes through a file.
 set macro_json [file rootname $report_file]_macros.json

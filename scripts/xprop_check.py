@@ -27,7 +27,7 @@ def prepare(args):
     # The RTL instantiates the clock gate and the clock driver from the kit.
     stdcell = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/verilog/stdcell"
     models = [str(stdcell / "asap7sc7p5t_INVBUF_RVT_TT_201020.v"), str(stdcell / "asap7sc7p5t_SEQ_RVT_TT_220101.v")]
-    models += [str(path) for path in sorted(Path("rtl/models").glob("*.v"))]
+    models += [str(path) for path in sorted(Path(args.models).glob("*.v"))]
     for path in sources + models + ["tb/txgb_xprop_tb.sv"]:
         if not Path(path).is_file():
             fail(f"missing input {path}")
@@ -106,6 +106,7 @@ def main():
     step.add_argument("--report", required=True)
     step.add_argument("--work", required=True)
     step.add_argument("--substitute", nargs="*", default=[], help="DESIGN_FILE=COPY")
+    step.add_argument("--models", default="rtl/models", help="folder of the macros' simulation models")
     step = steps.add_parser("judge")
     step.add_argument("--log", required=True)
     step.add_argument("--report", required=True)

@@ -88,8 +88,12 @@ proc area_lines {} {
   set macro_area 0.0
   set cells 0
   set fill 0
+  set hold_cells 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^hold\d+$} [$inst getName]]} {
+      incr hold_cells
+    }
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + [master_area $master]}]
     } elseif {[$master isFiller]} {
@@ -102,7 +106,7 @@ proc area_lines {} {
   return [list [format "core_area_um2 %.1f" $core_area] [format "cell_area_um2 %.1f" $cell_area] \
     [format "macro_area_um2 %.1f" $macro_area] \
     [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
-    "cells $cells" "fill_cells $fill"]
+    "cells $cells" "fill_cells $fill" "hold_cells $hold_cells"]
 }
 
 # Violations in a report of the router's checker.
