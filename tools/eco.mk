@@ -176,3 +176,33 @@ $(LP_EQ_DIR)/placed.pass: $(LP_DIR)/place/txgb_placed.v $(LP_SYNTH_DIR)/txgb.v t
 	  EQ_NETLIST=$(LP_DIR)/place/txgb_placed.v EQ_REMOVE=scan_out EQ_WORK=$(LP_EQ_DIR)/placed \
 	  EQ_STAGES=$(LP_SYNTH_DIR)/stages tools/equiv.sh $(LP_RTL)
 	touch $@
+
+# RELEASE 3.0 TOOL STEPS
+# Synthesis of the single-port sources with the released script and the SRAM's views, and
+# equivalence of the level's placed netlist with them.
+SP_SYNTH_MACROS := fakeram7_128x64 fakeregfile_64x64
+
+$(SP_SYNTH_DIR)/txgb.sha256: $(SP_RTL) $(TXGB_SDC) tools/synth.tcl tools/tools.mk FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(GATESYN) --version | sha256sum; echo "$(SP_SYNTH_MACROS)" | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "release 3.0 synthesis inputs changed"; fi
+
+$(SP_SYNTH_DIR)/txgb.v: $(SP_SYNTH_DIR)/txgb.sha256
+	find $(SP_SYNTH_DIR) -mindepth 1 ! -name txgb.sha256 -exec rm -rf {} +
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_MACROS="$(SP_SYNTH_MACROS)" $(GATESYN) tools/synth.tcl $(SP_SYNTH_DIR) $(SP_RTL) \
+	  > $(SP_SYNTH_DIR)/txgb.log 2>&1 || { tail -30 $(SP_SYNTH_DIR)/txgb.log; exit 1; }
+	grep "FLOW-040" $(SP_SYNTH_DIR)/txgb.log
+	cat $(SP_SYNTH_DIR)/txgb_summary.txt
+
+SP_EQ_DIR := $(SP_DIR)/eqcheck
+
+.PHONY: sp-equiv
+
+sp-equiv: $(SP_EQ_DIR)/placed.pass
+
+$(SP_EQ_DIR)/placed.pass: $(SP_DIR)/place/txgb_placed.v $(SP_SYNTH_DIR)/txgb.v tools/equiv.sh
+	rm -f $@
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
+	  EQ_NETLIST=$(SP_DIR)/place/txgb_placed.v EQ_REMOVE=scan_out EQ_WORK=$(SP_EQ_DIR)/placed \
+	  EQ_STAGES=$(SP_SYNTH_DIR)/stages tools/equiv.sh $(SP_RTL)
+	touch $@

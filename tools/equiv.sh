@@ -12,10 +12,10 @@ rm -rf "$work"
 mkdir -p "$work/inputs/libs"
 
 # LIBRARIES
-# Unpacked copies of the slow corner, all three flavours, and the register file macros.
+# Unpacked copies of the slow corner, all three flavours, and the macros.
 nldm=$FLOW_HOME/platforms/asap7/lib/NLDM
 for lib in "$nldm"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{RVT,LVT,SLVT}_SS_nldm_2*.lib* \
-           "$nldm"/fakeregfile_128x64.lib "$nldm"/fakeregfile_64x64.lib; do
+           "$nldm"/fakeregfile_128x64.lib "$nldm"/fakeram7_128x64.lib "$nldm"/fakeregfile_64x64.lib; do
   name=$(basename "$lib" .gz)
   case $lib in
     *.gz) gzip -dc "$lib" > "$work/inputs/libs/$name" ;;

@@ -2,7 +2,8 @@
 # Usage: tools/stopped_power.sh NETLIST SPEF OUT_DIR
 # Power of a routed netlist at TT with every clock running and the link never enabled. The run
 # passes when OUT_DIR/stopped_power.txt ends with PASS. STOPPED_SIM_ARGS adds options to the
-# simulation, and STOPPED_TIMEOUT bounds it in seconds.
+# simulation, STOPPED_TIMEOUT bounds it in seconds, and STOPPED_MACRO_MODELS names the folder of
+# the macros' simulation models (rtl/models by default).
 set -uo pipefail
 
 if [ $# -ne 3 ]; then
@@ -33,9 +34,12 @@ elapsed() {
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set, so the kit's cell models cannot be found"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 groups=(AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020)
+macro_models=$(realpath -m "${STOPPED_MACRO_MODELS:-rtl/models}")
 inputs=("$netlist" "$spef" eco/txgb_stopped_tb.sv scripts/stopped_power.tcl
-  constraints/txgb_func.sdc constraints/txgb_common.sdc rtl/models/fakeregfile_128x64.v
-  rtl/models/fakeregfile_64x64.v)
+  constraints/txgb_func.sdc constraints/txgb_common.sdc)
+for model in "$macro_models"/fake*.v; do
+  inputs+=("$model")
+done
 for group in "${groups[@]}"; do
   inputs+=("$cells/asap7sc7p5t_$group.v")
 done
@@ -77,7 +81,7 @@ if [ -n "$physical" ]; then
   echo "physical-only cells removed: $(echo "$physical" | paste -sd ' ')"
 fi
 
-cat "${model_files[@]}" rtl/models/*.v | perl -ne 'print "$1\n" if /^\s*module\s+(\w+)/' | sort -u > "$out/modules.txt"
+cat "${model_files[@]}" "$macro_models"/*.v | perl -ne 'print "$1\n" if /^\s*module\s+(\w+)/' | sort -u > "$out/modules.txt"
 missing=$(awk '$2 !~ /^(FILLER|TAPCELL|DECAP)/ { print $2 }' "$out/masters.txt" | sort | comm -23 - "$out/modules.txt")
 [ -z "$missing" ] || fail "cells without a simulation model: $(echo "$missing" | paste -sd ' ')"
 
@@ -86,7 +90,7 @@ vcd=$out/txgb_stopped.vcd
 sim_log=$out/stopped_sim.log
 {
   echo "--timescale 1ns/1ps"
-  for model in rtl/models/*.v; do echo "$root/$model"; done
+  for model in "$macro_models"/*.v; do echo "$model"; done
   for model in "${model_files[@]}"; do echo "-v $model"; done
   echo "$design_netlist"
   echo "$root/eco/txgb_stopped_tb.sv"

@@ -4,17 +4,18 @@ set sources [lrange $argv 1 end]
 set threads [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 4}]
 
 # LIBRARIES
-# Slow corner in three threshold flavours, the register file macros last.
+# Slow corner in three threshold flavours, the macros of the level last.
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   read_liberty [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeregfile_64x64.lib
+set macros [expr {[info exists env(SYNTH_MACROS)] ? $env(SYNTH_MACROS) : "fakeregfile_128x64 fakeregfile_64x64"}]
+read_liberty {*}[lmap macro $macros {string cat $lib_dir/$macro.lib}]
 
 set lef_dir $env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $lef_dir/fakeregfile_128x64.lef $lef_dir/fakeregfile_64x64.lef
+read_lef {*}[lmap macro $macros {string cat $lef_dir/$macro.lef}]
 
 # CELL CHOICE
 # Flops are plain DFFHQN only, because the layout swaps each for its SDFH scan twin. DFFHQx4,
