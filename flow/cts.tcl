@@ -15,7 +15,8 @@ file mkdir $cts_dir
 # PORT BUFFERS
 # Every port that switches meets a buffer before any logic, and repair may not
 # take it out. Clocks get their trees, the lane ports are handled below, and
-# test_mode is constant in each mode.
+# test_mode is constant in each mode. A port that meets only buffers keeps
+# them, unless the level asks for a buffer of its own at every input.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -30,10 +31,10 @@ foreach bterm [$block getBTerms] {
       set logic 1
     }
   }
-  if {!$logic} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  if {!$logic && !($port_buffer_always && $input)} {
     continue
   }
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
   set base [string map {[ _ ] {}} $name]
   set buffer [odb::dbInst_create $block [$db findMaster [expr {$input ? $input_port_buffer : $output_port_buffer}]] ${base}_port_buffer]
   set port_net [odb::dbNet_create $block ${base}_port]

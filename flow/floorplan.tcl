@@ -113,15 +113,24 @@ foreach inst $macros {
 
 # Ingress banks: two columns of two near the west edge, pins facing east (MY).
 # Banks of a column stand just far enough apart for their grids not to meet.
+# Where the level turns the pins outward, the west column faces west (R0)
+# toward the input register, back to back with the east column, and the
+# channel between them goes.
 set bank_width [microns [[[dict get $banks 0] getMaster] getWidth]]
 set bank_height [microns [[[dict get $banks 0] getMaster] getHeight]]
-set west_column [snap_up [expr {$core_x0 + $bank_channel}] $macro_grid_x]
-set east_column [snap_up [expr {$west_column + $bank_width + $bank_channel}] $macro_grid_x]
 set bank_gap [snap_up [expr {2.0 * $macro_grid_halo}] $macro_grid_y]
+set west_column [snap_up [expr {$core_x0 + $bank_channel}] $macro_grid_x]
+if {$bank_pins_outward} {
+  set east_column [snap_up [expr {$west_column + $bank_width + 2.0 * $macro_grid_halo}] $macro_grid_x]
+  set west_orientation R0
+} else {
+  set east_column [snap_up [expr {$west_column + $bank_width + $bank_channel}] $macro_grid_x]
+  set west_orientation MY
+}
 set bank_low [snap_near [expr {$core_centre_y - $bank_height - $bank_gap / 2.0}] $macro_grid_y]
 set bank_high [expr {$bank_low + $bank_height + $bank_gap}]
-place_block [dict get $banks 0] $west_column $bank_high MY
-place_block [dict get $banks 2] $west_column $bank_low MY
+place_block [dict get $banks 0] $west_column $bank_high $west_orientation
+place_block [dict get $banks 2] $west_column $bank_low $west_orientation
 place_block [dict get $banks 1] $east_column $bank_high MY
 place_block [dict get $banks 3] $east_column $bank_low MY
 

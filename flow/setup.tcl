@@ -88,7 +88,7 @@ if {"SL" in $layout_flavours} {
 # FLOORPLAN
 # Outline, channels and spare-cell grid belong to the level, txgb for
 # releases 1.0 to 1.4, txgb_compact for release 2.0, txgb_lp for release 2.1
-# and txgb_sp for release 3.0. The three settings below are off for the levels
+# and txgb_sp for release 3.0. The five settings below are off for the levels
 # before release 3.0, which keep their layouts.
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "txgb"}]
 set core_margin 2.16              ;# die to core, on the row pair and M4 grids
@@ -101,6 +101,8 @@ set tap_distance 25
 set scan_order_by_gate 0          ;# flops behind one gate consecutive in their chain
 set macro_gates_in_tree 0         ;# macro gates as sinks of the clock tree, not hung after it
 set setup_margin 0                ;# ps of setup slack that repair keeps in hand
+set bank_pins_outward 0           ;# west bank column facing west, back to back with the east one
+set port_buffer_always 0          ;# a kept buffer at every switching input, even one that meets buffers
 source $flow_dir/levels/$level.tcl
 set pin_layer_side M4             ;# west and east edges
 set pin_layer_top M5              ;# north and south edges

@@ -132,6 +132,9 @@ foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
   set wanted [expr {[string match *u_ingress* $name] ? {MY east} : {R0 west}}]
+  if {$bank_pins_outward && [regexp {u_bank[02][./]} $name]} {
+    set wanted {R0 west}
+  }
   if {[$inst getOrient] ne [lindex $wanted 0] || [pin_edge $inst] ne [lindex $wanted 1]} {
     fail "macro $name stands [$inst getOrient] with pins [pin_edge $inst], not [lindex $wanted 0] with pins [lindex $wanted 1]"
   }
@@ -172,7 +175,8 @@ if {[llength $output_x] == 0} {
   fail "lane output registers do not stand east of the FIFO macros"
 }
 
-# Each macro is flush with a core edge or leaves a tapped row beside it.
+# Each macro is flush with a core edge or leaves a tapped row beside it. A gap
+# within two halos holds no row.
 set halo [to_dbu $macro_halo]
 set row_room [to_dbu $tapped_row_width]
 foreach inst $macros {
@@ -188,7 +192,7 @@ foreach inst $macros {
     }
   }
   foreach {gap halos} $gaps {
-    if {$gap != 0 && $gap < $halos + $row_room} {
+    if {$gap > $halos && $gap < $halos + $row_room} {
       fail "macro [$inst getName] leaves a channel of [microns $gap] um, too narrow for a tapped row"
     }
   }

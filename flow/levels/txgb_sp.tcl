@@ -11,6 +11,14 @@ set tapped_row_width 10.0
 set bank_channel [expr {2.0 * $macro_halo + $tapped_row_width + $row_end_margin}]
 set fifo_channel $bank_channel
 
+# BANK COLUMNS
+# The SRAM columns are twice as wide as the register files', and with both
+# facing east the middle region lost the channel between them and the west
+# column's write data crossed that column. The west column faces the input
+# register instead, back to back with the east one, which took 1.3% off the
+# first placement's wire length (r25).
+set bank_pins_outward 1
+
 # EDGE BANDS
 # Release 2.0's blocked strip of 0.3 um at the die edge.
 set edge_band 0.3
@@ -31,3 +39,9 @@ set macro_gates_in_tree 1
 # from LVT to RVT and left 25 ps, which routing could not give back, since
 # the chain has almost no wire. The repair keeps 40 ps in hand instead.
 set setup_margin 40
+
+# PORT BUFFERS
+# In the first layout, repair took out the buffer that placement had put on
+# ring_rst_n, so the port met an inverter and the synchronizer's flops (r25).
+# Every switching input gets a kept buffer of its own.
+set port_buffer_always 1
