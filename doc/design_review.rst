@@ -483,8 +483,10 @@ duty of 0.24, 0.78 mW) were recomputed and held. The findings are V1 to V7.
        one column, the pin edge faces the next bank, where horizontal M4
        cannot reach it, and four upright banks (86.4 um) exceed the core.
      - serious
-     - Every bank stands upright (MY) with its pins east, in two columns of
-       two. The channel to lane 2's FIFO shrinks to 18.3 um of rows.
+     - Every bank stands upright with its pins toward the logic, in two
+       columns of two: the east column MY with its pins east, and the west
+       column R0 with its pins west toward the input register, back to back
+       with the east one. The rows to lane 2's FIFO are 32.5 um wide.
      - the level's floorplan check (pin sides, orientation, keep-outs), its
        first placement and global route, and the congestion map of the
        channel (r25)
@@ -573,6 +575,9 @@ duty of 0.24, 0.78 mW) were recomputed and held. The findings are V1 to V7.
        its place, and left the gap between the bank columns out, through
        which alone the west column's pins are reached.
      - minor
-     - The section gives both from the frozen outline: 15.68 um between the
-       columns and 18.3 um of rows to lane 2's FIFO.
+     - The section gives both from the frozen outline. With both columns
+       facing east they stood 15.68 um apart with 18.3 um of rows to lane
+       2's FIFO, and the first layout took 6.8% more wire length than release
+       2.1. The west column now faces west, back to back with the east one,
+       which leaves 32.5 um of rows.
      - the floorplan report and the congestion map (r25)

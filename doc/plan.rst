@@ -1728,18 +1728,25 @@ Floorplan
 ~~~~~~~~~
 
 M4 runs west to east, so the pin edge of a bank must stay vertical, and every
-bank stands upright (MY) with its pins facing east toward the ingress logic
-that writes and reads it. Four upright banks take 86.4 um, more than the
-core's height of about 77 um, so they stand in two columns of two at the
-west, each column centred on the core's middle, as the register files did.
-The columns are 16.72 um wide instead of 8.36 um, so the east bank column
-ends about 17 um further east. On the frozen outline the west column stands
-at x = 17.71 um and the east column at 50.11 um, 15.68 um apart, a channel
-that holds the west column's pins and one tapped row piece. The east column
-ends at 66.83 um and lane 2's FIFO begins at 89.42 um, so the rows between
-their halos shrink from about 31 um to 18.3 um. The SRAM blocks M1 to M4 up
-to its pin edge, so the west column's 138 pins are reached only from the
-channel between the columns. That channel carries the framer, the
+bank stands upright with its pins toward the ingress logic that writes and
+reads it. Four upright banks take 86.4 um, more than the core's height of
+about 77 um, so they stand in two columns of two at the west, each column
+centred on the core's middle. The SRAM blocks M1 to M4 up to its pin edge, so
+a column's pins are reached only from the side that they face.
+
+The columns are 16.72 um wide instead of 8.36 um. With both facing east (MY),
+as the register files did, the west column stood at x = 17.71 um and the east
+column at 50.11 um, 15.68 um apart, the east column ended at 66.83 um and the
+rows between it and lane 2's FIFO (at 89.42 um) shrank from about 31 um to
+18.3 um. The first layout of that floorplan took 6.8% more wire length than
+release 2.1's (r25). The west column therefore faces west (R0), toward the
+input register that writes it and the west channel, and stands back to back
+with the east column (MY) at 35.86 um, 1.42 um away, a gap inside the two
+halos that holds no row. The channel between the columns goes, the east
+column ends at 52.58 um, and 32.5 um of rows lie between it and lane 2's
+FIFO for the framer, the scrambler and the RS encoder. The west column's read
+data crosses both columns on M5 to M7 to the prefetch queue, about as far as
+it crossed the east column and the channel before. That channel carries the framer, the
 scrambler and the RS encoder, so its congestion is judged on the first
 placement and global route, with a map of the channel. The FIFO columns, the
 pin order, the grid and the lane output columns stay as in release 2.1.
