@@ -10,7 +10,7 @@ SP_SYNTH_DIR := $(SP_DIR)/synth
 SP_MAKE = $(MAKE) --no-print-directory BUILD=$(SP_DIR) LEVEL=txgb_sp NETLIST=$(SP_SYNTH_DIR)/txgb.v
 
 .PHONY: sp-src sp-function sp-bank sp-gating sp-place sp-check sp-early sp sp-reports signoff-sp \
-  handoff-sp check-model-sp sp-top-trial sp-pictures sp-mutants sp-scan-ce sp-stopped-power
+  handoff-sp check-model-sp sp-top-trial sp-pictures sp-mutants sp-scan-ce sp-causes sp-stopped-power
 
 sp-src: $(SP_SRC)/applied
 
@@ -73,6 +73,7 @@ signoff-sp: sp
 	$(SIGNOFF) run signoff/txgb_sp.toml || status=1; \
 	$(MAKE) --no-print-directory sp-reports || status=1; \
 	$(MAKE) --no-print-directory sp-stopped-power || status=1; \
+	$(MAKE) --no-print-directory sp-causes || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
@@ -115,6 +116,14 @@ sp-scan-ce: $(SP_SRC)/applied
 	cp -r $(SP_SRC)/rtl $(SP_SRC)/tb $(SP_DIR)/mutants/sp_scan_ce/
 	patch -p1 --batch -d $(SP_DIR)/mutants/sp_scan_ce < tests/cases/sp_scan_ce.patch > /dev/null
 	! tools/scan_ce.sh $(SP_DIR)/mutants/sp_scan_ce $(SP_DIR)/scan_ce/sp_scan_ce
+
+# WIRE AND HOLD CELLS BY CAUSE
+# Routed wire by kind of net and hold cells by what they feed, for the final layouts of
+# releases 2.1 and 3.0.
+sp-causes: lp sp
+	mkdir -p $(SP_DIR)/causes
+	python3 scripts/wire_causes.py $(LP_DIR)/eco/txgb_eco.def $(SP_DIR)/causes/release21.txt
+	python3 scripts/wire_causes.py $(SP_DIR)/eco/txgb_eco.def $(SP_DIR)/causes/release30.txt
 
 # STOPPED-LINK POWER
 # The project's own power run of the final netlists of releases 2.1 and 3.0 with the link
