@@ -96,6 +96,26 @@ txgb_lp,setup_slack_ns,0.000667
 txgb_lp,synth_cells,31916
 txgb_lp,timed_endpoints,31550
 txgb_lp,wire_length_um,223138
+txgb_sp,bench_coded_gbps,120
+txgb_sp,bench_cycles,2823
+txgb_sp,bench_latency_spread_ns,1.952
+txgb_sp,bench_latency_worst_pin_ns,24.471
+txgb_sp,bench_latency_worst_rtl_ns,23.971
+txgb_sp,cell_area_um2,5984.94
+txgb_sp,core_area_um2,12259.4
+txgb_sp,die_area_um2,13297.5
+txgb_sp,excepted_endpoints,4084
+txgb_sp,exceptions,38
+txgb_sp,hold_slack_ns,0.001785
+txgb_sp,max_delays_ns,19.6
+txgb_sp,multicycles,-1
+txgb_sp,period_ns,1
+txgb_sp,power_mw,52.1837
+txgb_sp,power_to_release_2_1,1.00688
+txgb_sp,setup_slack_ns,0.001057
+txgb_sp,synth_cells,32754
+txgb_sp,timed_endpoints,32577
+txgb_sp,wire_length_um,233750
 txgb_spares,bench_coded_gbps,120
 txgb_spares,bench_cycles,2823
 txgb_spares,bench_latency_spread_ns,1.952
