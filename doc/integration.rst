@@ -676,6 +676,30 @@ positions, clocks, modes and budgets are release 2.0's. What differs:
   ``ring_shift`` hold by up to about 19 ps at SS, on the safe side, as in
   release 2.0 (r23).
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1's function at every port, with the four ingress
+banks built from the kit's single-port SRAM ``fakeram7_128x64`` (TXGB
+specification, section Single-port banks). Its views come from ``make
+handoff-sp`` in ``build/sp/handoff``, with the same file names as release
+2.1's. Ports, clocks, modes and budgets are release 2.1's. What differs:
+
+* The outline is 163.08 x 81.54 um (13,297.5 um2), 5.5% more die than
+  release 2.1's. The pin order and edges are release 2.1's, and every pin
+  stands at its new place along the longer edges.
+* The merged GDS holds ``fakeram7_128x64`` only as references for the
+  banks, as it holds the register files, because the kit gives that macro
+  no GDS either.
+* The bank macros take no access while ``scan_en`` is high, so shift
+  patterns leave their contents as they were.
+* The scan chains were stitched again by this level's placement, with the
+  flops behind each clock gate consecutive, so patterns must be made again
+  from the chain file of ``make sp``.
+* Power on the bench's workload at TT is 1.007 of release 2.1's (r25).
+* The timing models differ from flat timing on ``ring_capture`` hold by up
+  to 10.5 ps at SS, on the safe side, as in the earlier releases (r25).
+
 Known weaknesses
 ----------------
 

@@ -1771,9 +1771,9 @@ gates, where the two clocks differ by up to the tree's skew (r23). Release
   the tree.
 - Each gate's flops were to be placed together. On release 2.1's netlist a
   placement region for each control store group cost 41% more wire length
-  at the placement density and 86% at 0.4, since the placer keeps other cells
+  at the placement density and 87% at 0.4, since the placer keeps other cells
   out of a region, and gathering each group before the timing-driven
-  placement cost 9% with the groups' spans unchanged (r25). The control
+  placement cost 8 to 9% with the groups' spans about unchanged (r25). The control
   store's flops follow their read multiplexers and the broadcast write data,
   so the placer keeps its own spread, and the placement report gives each
   group's span.
