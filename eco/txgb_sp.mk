@@ -89,7 +89,11 @@ sp-top-trial: handoff-sp
 	$(SP_MAKE) top-trial
 
 # PICTURES
-sp-pictures: sp
+# The congestion map of the first global route, and the clock gates over the floorplan.
+$(SP_DIR)/eco/txgb_gates.png: scripts/gate_picture.py scripts/floorplan_picture.py $(SP_DIR)/eco/txgb_eco.def
+	$(KLAYOUT_PYTHON) scripts/gate_picture.py $(SP_DIR)/eco/txgb_eco.def --out $@
+
+sp-pictures: sp $(SP_DIR)/eco/txgb_gates.png
 	$(SP_MAKE) congestion-picture
 
 # HAND MUTANTS

@@ -12,6 +12,7 @@ GATE_KINDS = [
     ("FIFO write gates", r"u_fifo\d\.", "#ffffff"),
     ("control store gates", r"u_ingress\.g_store", "#0000ff"),
     ("queue gates", r"u_ingress\.g_queue", "#00ff00"),
+    ("holding register gates", r"u_ingress\.g_hold", "#ff00ff"),
     ("staging gates", r"u_gearbox\.u_lane\d\.g_staging", "#ff0000"),
     ("other gates", r".", "#ffff00"),
 ]
