@@ -124,7 +124,7 @@ close $channel
 if {[catch {::json::json2dict $macro_text} macro_power] || [llength $macro_power] != [llength $macros]} {
   finish $lines [list "macro power report $macro_json could not be read"]
 }
-lappend lines "" [format "%-34s %-20s %10s" "register file" master "total, mW"]
+lappend lines "" [format "%-34s %-20s %10s" "macro" master "total, mW"]
 set macro_sum_mw 0.0
 foreach entry [lsort -dictionary -index 0 [lmap entry $macro_power {list [dict get $entry name] [dict get $entry total]}]] {
   lassign $entry name watts
@@ -132,11 +132,11 @@ foreach entry [lsort -dictionary -index 0 [lmap entry $macro_power {list [dict g
   set macro_sum_mw [expr {$macro_sum_mw + 1e3 * $watts}]
   lappend lines [format "%-34s %-20s %10.3f" $name $master [expr {1e3 * $watts}]]
 }
-lappend lines [format "%-34s %-20s %10.3f" "all register files" "" $macro_sum_mw]
+lappend lines [format "%-34s %-20s %10.3f" "all macros" "" $macro_sum_mw]
 
 # LIMIT FIGURE
 set macro_allowance_mw [expr {$macro_limit_mw * [llength $macros]}]
-lappend lines "" [format "register files counted at %.1f mW each: %d, %.1f mW" $macro_limit_mw \
+lappend lines "" [format "macros counted at %.1f mW each: %d, %.1f mW" $macro_limit_mw \
   [llength $macros] $macro_allowance_mw]
 lappend lines [format "power_mw %.2f" [expr {$total_mw + $macro_allowance_mw}]]
 
