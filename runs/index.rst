@@ -262,3 +262,12 @@ forwarded-clock windows are not meaningful (see the records).
      - 23 over the adjusted capacity, 0 over real tracks
      - 0
      - 11,592 core, 5,816 cells
+   * - r25
+     - ``34f3ce8`` (T1), ``4e6b585`` (T2, final)
+     - single-port level: plan, review, bank bench, patch; release 2.1's setup loss traced; placement regions tried on release 2.1's netlist and not taken; T1 and T2 routed and signed off; T2 taken, SIGNOFF PASS (28 checks), power 52.18 mW
+     - +107.0 (placement, ideal clocks); +84.4 (sign-off, func SS); lane windows +1.06
+     - 0
+     - +10.4 (FF); lane windows +1.79 (SS)
+     - T2: 19 over the adjusted capacity, 0 over real tracks
+     - 0
+     - 12,259 core, 5,985 cells
