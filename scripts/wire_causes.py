@@ -1,4 +1,3 @@
-"""Routed wire by kind of net, and hold cells by what they feed, from a routed DEF."""
 import argparse
 import re
 import sys
