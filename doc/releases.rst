@@ -268,3 +268,44 @@ against 281.7 ps in release 2.0, and the lane 0 and 1 windows pass by
 0.67 ps at FF. The link-stopped power run leaves the flops without a reset
 unknown, as the netlist comes up, and both releases are measured the same
 way.
+
+Release 3.0, single-port banks
+------------------------------
+
+Release 3.0 is release 2.1's function at every port, its clock gates
+included, with the four ingress banks on the kit's single-port SRAM
+``fakeram7_128x64``, laid out afresh as the level ``txgb_sp`` (TXGB
+specification, section Single-port banks). Entries are interleaved by
+parity between the two bank pairs, reads go first, and a write that meets a
+read on its pair waits one cycle in that pair's holding register. Each bank
+has one clock gate, and its chip enable is low while ``scan_en`` is high. It
+is commit ``7a89ed6``.
+
+The locked bench is release 1.4's and was not changed. A bank bench of its
+own (``make sp-bank``) runs beside twelve of its runs and in a directed run
+that resets the core while a write is held, and fails on five hand mutants
+of the arbitration. The gating bench of release 2.1 is carried over, and
+the scan check binds a check of the SRAMs' chip enable, which fails on a
+sixth mutant (``make sp-scan-ce``).
+
+The frozen die is 163.08 x 81.54 um (13,297.5 um2), 60% of the first
+synthesis over the core. The bank columns stand back to back at the west,
+the west one facing the input register, after a first layout with both
+facing east took 6.8% more wire length than release 2.1 (r25). The scan
+chains are stitched gate by gate, the macro gates are sinks of the clock
+tree, and every repair keeps 40 ps of setup in hand, which traced release
+2.1's loss on the ``fec_frames`` counter to the tree stage's repair.
+Regions that held each control store group together cost 41% to 87% more
+wire at placement and were not taken.
+
+From a clean checkout, ``make signoff`` gives SIGNOFF PASS for it (28 checks) and ``signoff run signoff/txgb_sp.toml --release`` passes too, with the mutants bar met by this level's draw (26 of 30, and 19 of 20 in control logic). Every own check passes (r26). Power on the
+workload at TT is 52.18 mW, 1.007 of release 2.1's, against the limit of
+54.4 mW, and 39.18 mW with the link stopped (own run). Func setup at SS is
++84.4 ps against release 2.1's +34.0 ps, ``core_clk``'s insertion delay
+315.1 ps at SS, and the hold cells fell from 3,057 to 2,539, of which 147
+on scan inputs against 1,722. ``make check-model-sp`` fails on
+``ring_capture`` hold, with the model on the safe side, and the trial top
+of two release 3.0 copies (``make sp-top-trial``) passes its DRC and route
+checks and fails its timing comparison on the ring, for the same cause
+(r25). The skew and latency reports of release 3.0 are
+``runs/r26_lane_skew.txt`` and ``runs/r26_latency.txt``.

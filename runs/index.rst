@@ -271,3 +271,12 @@ forwarded-clock windows are not meaningful (see the records).
      - T2: 19 over the adjusted capacity, 0 over real tracks
      - 0
      - 12,259 core, 5,985 cells
+   * - r26
+     - ``7a89ed6``
+     - release 3.0 from a clean checkout: make signoff in 78 min, OPEN for releases 1.1 and 2.1, PASS for release 3.0; every final DEF repeats; txgb_sp --release PASS; check-model-sp FAIL on ring hold; CI passed in 12.8 min
+     - +84.4 (sign-off, func SS); lane windows +1.06
+     - 0
+     - +10.4 (FF); lane windows +1.79 (SS)
+     - 19 over the adjusted capacity, 0 over real tracks
+     - 0
+     - 12,259 core, 5,985 cells

@@ -70,7 +70,10 @@ Hand mutants (``make sp-mutants``, ``make sp-scan-ce``):
 
 The scan shift simulation of the final netlist binds the same check (S3),
 which passes with 6,284 macro edges checked in shift, and every chain
-shifts (``PASS scan shift: 12 chains, 7704 flops``).
+shifts (``PASS scan shift: 12 chains, 7704 flops``). Its judge was seen to
+fail on a copy of that log with the check's verdict turned to a FAIL line,
+and on one with the verdict taken out (``FAIL no verdict of the bound macro
+check``).
 
 RTL freeze and outline
 ----------------------
