@@ -29,7 +29,9 @@ measured channels (V7). V1 and V5 got no change, with their reasons.
 
 The bank bench (``eco/txgb_sp_bank.sv``, ``make sp-bank``) was written from
 the section by someone other than the patch's author and committed
-(``d9d5916``) before the patch (``7ad3594``). It binds a checker into the
+(``d9d5916``) before the patch (``7ad3594``). The patch was drafted while
+the bench was written, and its first synthesis, which fixed the outline, ran
+before either was committed. The bench binds a checker into the
 design beside twelve runs of the locked bench and runs a directed top of its
 own that resets the core while a write is held or loaded. On release 3.0's
 sources all 13 runs pass (``PASS bank: 13 runs``), every one of the 17
