@@ -8,7 +8,7 @@ COMPACT_DIR := $(BUILD)/compact
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place picture floorplan-picture congestion-picture check check-place check-floorplan ci clean-layout FORCE \
-  model-check function early cts route eco gds final signoff top-trial
+  model-check function early cts route eco gds final signoff top-trial check-views
 
 all: place
 
@@ -152,6 +152,17 @@ congestion-picture: $(BUILD)/route/txgb_congestion.png
 $(BUILD)/eco/txgb_floorplan.png: scripts/floorplan_picture.py $(BUILD)/eco/txgb_eco.def
 	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py $(BUILD)/eco/txgb_eco.def $@
 	test -s $@
+
+# HAND-OFF READ-BACK
+# The abstract, the timing models, the netlist, the extractions and the GDS
+# of make handoff, each read back by the open tools. The constraints are read
+# back by make handoff itself.
+check-views: $(HANDOFF_VIEWS)
+	VIEWS_DIR=$(HANDOFF_DIR) VIEWS_REPORT=$(HANDOFF_RUN_DIR)/views_readback.txt \
+	  $(OPENROAD) -no_splash -exit scripts/readback_views.tcl > $(HANDOFF_RUN_DIR)/views_readback.log 2>&1 \
+	  || { tail -5 $(HANDOFF_RUN_DIR)/views_readback.txt; exit 1; }
+	cat $(HANDOFF_RUN_DIR)/views_readback.txt
+	$(KLAYOUT_PYTHON) scripts/readback_gds.py $(HANDOFF_DIR)/txgb.gds $(HANDOFF_DIR)/txgb.lef
 
 # GDS
 # The final layout with the standard cells' GDS, the register files left as

@@ -10,7 +10,7 @@ SP_SYNTH_DIR := $(SP_DIR)/synth
 SP_MAKE = $(MAKE) --no-print-directory BUILD=$(SP_DIR) LEVEL=txgb_sp NETLIST=$(SP_SYNTH_DIR)/txgb.v
 
 .PHONY: sp-src sp-function sp-bank sp-gating sp-place sp-check sp-early sp sp-reports signoff-sp \
-  handoff-sp check-model-sp sp-top-trial sp-pictures sp-mutants sp-scan-ce sp-causes sp-stopped-power
+  handoff-sp check-model-sp check-views-sp sp-top-trial sp-pictures sp-mutants sp-scan-ce sp-causes sp-stopped-power
 
 sp-src: $(SP_SRC)/applied
 
@@ -82,6 +82,9 @@ handoff-sp: sp
 
 check-model-sp: handoff-sp
 	$(SP_MAKE) check-model
+
+check-views-sp: handoff-sp
+	$(SP_MAKE) check-views
 
 # TRIAL TOP
 # Two copies of release 3.0 at the router top, from its own views, in the level's folder.

@@ -71,6 +71,15 @@ release bars pass::
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS txgb_sp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+After the run, ``make check-views-sp`` (``scripts/readback_views.tcl`` and
+``scripts/readback_gds.py``, added after ``7a89ed6``) read back the release
+checkout's views: the abstract (163.08 x 81.54 um, 400 signal pins), the
+models at SS, TT and FF (cell ``txgb`` with 407 pins each), the netlist
+(38,535 cells linked), the three extractions (every driven net annotated;
+898 outputs drive no net) and the GDS (top ``txgb``, the abstract's size),
+with a PASS. Both scripts were seen to fail on a truncated extraction, a
+missing abstract and a wrong outline.
+
 Release 3.0 is signed off by sign-off, with every own check of ``make
 signoff`` passing. Two own checks of its hand-off stay open in
 ``signoff/pending``: the model check and the trial top's timing comparison
