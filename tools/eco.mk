@@ -58,7 +58,7 @@ $(ECO1_EQ_DIR)/released.txt: $(ECO1_DIR)/eco/txgb_eco.v $(SYNTH_DIR)/txgb.v tool
 SPARES_LAYOUT := $(SPARES_DIR)/eco
 SPARES_RESULTS := $(addprefix $(SPARES_LAYOUT)/,txgb_eco.odb txgb_eco.def txgb_eco.v txgb_eco_ss.spef txgb_eco_ff.spef txgb_eco_tt.spef)
 
-$(SPARES_LAYOUT)/txgb_eco.sha256: $(FLOW_INPUTS) eco/txgb_spares.tcl eco/txgb_eco_lib.tcl $(ECO1_DIR)/eco/txgb_eco.odb FORCE
+$(SPARES_LAYOUT)/txgb_eco.sha256: $(FLOW_INPUTS) eco/txgb_spares.tcl eco/txgb_eco_lib.tcl $(LAYOUT_HOOK_FILES) $(ECO1_DIR)/eco/txgb_eco.odb FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 
 $(SPARES_RESULTS) &: $(SPARES_LAYOUT)/txgb_eco.sha256
@@ -102,7 +102,7 @@ $(ECO2_SYNTH_DIR)/txgb.v: $(ECO2_SYNTH_DIR)/txgb.sha256
 ECO2_LAYOUT := $(ECO2_DIR)/eco
 ECO2_RESULTS := $(addprefix $(ECO2_LAYOUT)/,txgb_eco.odb txgb_eco.def txgb_eco.v txgb_eco_ss.spef txgb_eco_ff.spef txgb_eco_tt.spef)
 
-$(ECO2_LAYOUT)/txgb_eco.sha256: $(FLOW_INPUTS) eco/txgb_eco2.tcl eco/txgb_eco_lib.tcl $(SPARES_DIR)/eco/txgb_eco.odb FORCE
+$(ECO2_LAYOUT)/txgb_eco.sha256: $(FLOW_INPUTS) eco/txgb_eco2.tcl eco/txgb_eco_lib.tcl $(LAYOUT_HOOK_FILES) $(SPARES_DIR)/eco/txgb_eco.odb FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 
 $(ECO2_RESULTS) &: $(ECO2_LAYOUT)/txgb_eco.sha256

@@ -8,7 +8,7 @@ HANDOFF_THREADS := 4
 HANDOFF_LAYOUT_DIR ?= $(BUILD)/eco
 HANDOFF_GDS_SOURCE ?= $(BUILD)/gds/txgb.gds
 HANDOFF_LAYOUT = BUILD_DIR=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_LAYOUT_DIR)/txgb_eco.odb \
-  $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
@@ -47,7 +47,7 @@ $(HANDOFF_DIR)/txgb.gds: $(HANDOFF_RUN_DIR)/inputs.sha256
 # ASAP7 has one set of extraction rules, so the SS, TT and FF files hold one extraction.
 HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/,txgb.lef txgb.v txgb_physical.v txgb_ss.spef txgb_tt.spef txgb_ff.spef)
 
-$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_RUN_DIR)/inputs.sha256 flow/handoff.tcl
+$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_RUN_DIR)/inputs.sha256 flow/handoff.tcl flow/lib/hooks.tcl $(LAYOUT_HOOK_FILES)
 	$(call handoff_step,$(HANDOFF_LAYOUT) flow/handoff.tcl,$(HANDOFF_RUN_DIR)/views.log)
 	@awk '/^  SIZE / {width = $$2; height = $$4} \
 	  /^  PIN / {pin = $$2} \

@@ -3,8 +3,13 @@
 LAYPNR ?= laypnr
 LAYOUT_THREADS := 8
 LAYOUT_VERSION = $(shell $(LAYPNR) --version)
+
+# Steps that laypnr alone can take, each in a hook that the stage sources by name.
+LAYOUT_HOOKS := tools/hooks
+LAYOUT_HOOK_FILES := $(sort $(wildcard $(LAYOUT_HOOKS)/*.tcl))
+
 LAYOUT_RUN = BUILD_DIR=$(BUILD) LEVEL=$(LEVEL) NETLIST=$(NETLIST) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
-  $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # Runs one flow script into a log, and shows the end of the log if it fails.
 define layout_step
@@ -51,3 +56,19 @@ ECO_RESULTS := $(addprefix $(BUILD)/eco/,txgb_eco.odb txgb_eco.def txgb_eco.v tx
 $(ECO_RESULTS) &: $(BUILD)/eco/txgb_eco.sha256
 	$(call layout_step,flow/eco.tcl,$(@D)/eco.log)
 	grep -E "^(round|router_violations|runtime)" $(@D)/txgb_eco.rpt
+
+# OPTIONS OUTSIDE THIS FOLDER
+# Every command, option and database method that the layout, ECO, hand-off, trial and
+# report scripts and the constraints use, against help NAME, the procedures' own option
+# lists and the wrapped database classes in OpenROAD. Any that only laypnr takes fails.
+LAYOUT_OPTION_FILES = $(sort $(wildcard flow/*.tcl flow/lib/*.tcl flow/levels/*.tcl scripts/*.tcl trial/*.tcl \
+  eco/*.tcl constraints/*.sdc))
+
+.PHONY: layout-options
+
+layout-options:
+	@mkdir -p $(BUILD)/options
+	python3 tools/layout_options.py --reference $(OPENROAD) --tool $(LAYPNR) --report $(BUILD)/options/layout_options.txt \
+	  $(LAYOUT_OPTION_FILES) > $(BUILD)/options/layout_options.log 2>&1 \
+	  || { grep -v '^read ' $(BUILD)/options/layout_options.txt || tail -5 $(BUILD)/options/layout_options.log; exit 1; }
+	grep -v '^read ' $(BUILD)/options/layout_options.txt
