@@ -12,6 +12,11 @@ COMPACT_DIR := $(BUILD)/compact
 
 all: place
 
+# Inputs of every layout stage, ECO stages included. Defined ahead of the includes,
+# since the ECO stamps' prerequisites are expanded as their rules are read.
+FLOW_INPUTS = flow/setup.tcl flow/levels/$(LEVEL).tcl $(sort $(wildcard flow/lib/*.tcl)) $(sort $(wildcard constraints/*.sdc)) \
+  tools/layout.mk $(LAYOUT_HOOK_FILES) $(NETLIST)
+
 include tools/tools.mk
 include tools/layout.mk
 include tools/handoff.mk
@@ -91,9 +96,6 @@ define content_stamp
 @{ sha256sum $(filter-out FORCE,$^); echo "$(1)" | sha256sum; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $@) changed"; fi
 endef
-
-FLOW_INPUTS := flow/setup.tcl flow/levels/$(LEVEL).tcl $(sort $(wildcard flow/lib/*.tcl)) $(sort $(wildcard constraints/*.sdc)) \
-  tools/layout.mk $(NETLIST)
 
 $(BUILD)/floorplan/txgb_floorplan.sha256: $(FLOW_INPUTS) flow/floorplan.tcl flow/scan.tcl flow/spares.tcl FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))

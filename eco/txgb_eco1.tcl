@@ -373,12 +373,12 @@ set timing_report $out_dir/txgb_eco_timing.rpt
 file delete $timing_report
 foreach scene $all_scenes {
   foreach clock [all_clocks] {
-    report_checks -scene $scene -path_group [get_name $clock] -path_delay min_max -group_path_count 2 \
+    report_checks -scenes $scene -path_group [get_name $clock] -path_delay min_max -group_path_count 2 \
       -format full_clock_expanded -fields {slew capacitance} -digits 1 >> $timing_report
   }
 }
-report_checks -scene ss -through [get_pins eco1_credit_errors_enable_or/Y] -path_delay max -format full -digits 1 >> $timing_report
-report_checks -scene ff -through [get_pins eco1_credit_errors_enable_or/Y] -path_delay min -format full -digits 1 >> $timing_report
+report_checks -scenes ss -through [get_pins eco1_credit_errors_enable_or/Y] -path_delay max -format full -digits 1 >> $timing_report
+report_checks -scenes ff -through [get_pins eco1_credit_errors_enable_or/Y] -path_delay min -format full -digits 1 >> $timing_report
 
 if {[llength [lsort -unique $guarded]]} {
   fail "clock or lane output nets were rerouted: [lsort -unique $guarded]"

@@ -202,28 +202,13 @@ set changed_nets [concat [list $wait_done_n $config_valid_n $cfg_ack_n $ready $r
 # every layer that the change touches.
 proc wire_layers {nets} {
   set layers {}
-  set shape [odb::dbShape]
-  set iterator [odb::dbWireShapeItr]
   foreach net $nets {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
       continue
     }
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        foreach part [$via getBoxes] {
-          if {[$part getTechLayer] ne "NULL"} {
-            lappend layers [[$part getTechLayer] getName]
-          }
-        }
-      } else {
-        lappend layers [[$shape getTechLayer] getName]
-      }
+    foreach box [wire_boxes $wire] {
+      lappend layers [[lindex $box 0] getName]
     }
   }
   return [lsort -unique $layers]
@@ -309,12 +294,12 @@ set timing_report $out_dir/txgb_eco_timing.rpt
 file delete $timing_report
 foreach scene $all_scenes {
   foreach clock [all_clocks] {
-    report_checks -scene $scene -path_group [get_name $clock] -path_delay min_max -group_path_count 2 \
+    report_checks -scenes $scene -path_group [get_name $clock] -path_delay min_max -group_path_count 2 \
       -format full_clock_expanded -fields {slew capacitance} -digits 1 >> $timing_report
   }
 }
 foreach scene {ss ff} delay {max min} {
-  report_checks -scene $scene -through [get_pins [$nand_gate getName]/Y] -path_delay $delay -format full -digits 1 >> $timing_report
+  report_checks -scenes $scene -through [get_pins [$nand_gate getName]/Y] -path_delay $delay -format full -digits 1 >> $timing_report
 }
 
 if {[llength $guarded]} {

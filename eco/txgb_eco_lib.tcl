@@ -1,6 +1,9 @@
 # Procedures shared by the stages of release 1.3 and later. Each stage sets
 # stage_label and report_lines before it sources this file.
 
+source $flow_dir/lib/hooks.tcl
+source [layout_hook wire_shapes]
+
 proc fail {message} {
   global stage_label
   puts "$stage_label FAIL $message"
@@ -132,8 +135,6 @@ proc routed_shapes_by_row {centre_x centre_y window layers} {
     }
   }
   set rows [dict create]
-  set shape [odb::dbShape]
-  set iterator [odb::dbWireShapeItr]
   set near [list [expr {$centre_x - $window}] [expr {$centre_y - $window}] [expr {$centre_x + $window}] [expr {$centre_y + $window}]]
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -144,30 +145,14 @@ proc routed_shapes_by_row {centre_x centre_y window layers} {
     if {![box_overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [list $near]]} {
       continue
     }
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      set parts {}
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] via_x via_y
-        foreach part [$via getBoxes] {
-          if {[$part getTechLayer] ne "NULL" && [[$part getTechLayer] getName] in $layers} {
-            lappend parts [list [expr {[$part xMin] + $via_x}] [expr {[$part yMin] + $via_y}] \
-              [expr {[$part xMax] + $via_x}] [expr {[$part yMax] + $via_y}]]
-          }
-        }
-      } elseif {[[$shape getTechLayer] getName] in $layers} {
-        lappend parts [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    foreach box [wire_boxes $wire] {
+      lassign $box layer x_min y_min x_max y_max
+      if {[$layer getName] ni $layers} {
+        continue
       }
-      foreach part $parts {
-        lassign $part x_min y_min x_max y_max
-        foreach row_y $row_ys {
-          if {$y_max > $row_y && $y_min < $row_y + $row_height} {
-            dict lappend rows $row_y [list $x_min $x_max]
-          }
+      foreach row_y $row_ys {
+        if {$y_max > $row_y && $y_min < $row_y + $row_height} {
+          dict lappend rows $row_y [list $x_min $x_max]
         }
       }
     }
@@ -302,8 +287,6 @@ proc route_only {nets windows drc_report layers} {
   set names [lmap net $nets {$net getName}]
   set made_special {}
   set obstructions {}
-  set shape [odb::dbShape]
-  set iterator [odb::dbWireShapeItr]
   foreach net [$block getNets] {
     if {[$net getName] in $names} {
       continue
@@ -320,27 +303,10 @@ proc route_only {nets windows drc_report layers} {
     if {![box_overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $windows]} {
       continue
     }
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] via_x via_y
-        foreach part [$via getBoxes] {
-          set layer [$part getTechLayer]
-          set corners [list [expr {[$part xMin] + $via_x}] [expr {[$part yMin] + $via_y}] \
-            [expr {[$part xMax] + $via_x}] [expr {[$part yMax] + $via_y}]]
-          if {$layer ne "NULL" && [box_overlaps $corners $windows]} {
-            lappend obstructions [odb::dbObstruction_create $block $layer {*}$corners]
-          }
-        }
-      } else {
-        set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        if {[box_overlaps $corners $windows]} {
-          lappend obstructions [odb::dbObstruction_create $block [$shape getTechLayer] {*}$corners]
-        }
+    foreach box [wire_boxes $wire] {
+      set corners [lrange $box 1 end]
+      if {[box_overlaps $corners $windows]} {
+        lappend obstructions [odb::dbObstruction_create $block [lindex $box 0] {*}$corners]
       }
     }
   }

@@ -6,6 +6,8 @@ source $flow_dir/lib/geometry.tcl
 source $flow_dir/lib/lanes.tcl
 source $flow_dir/lib/reports.tcl
 source $flow_dir/lib/modes.tcl
+source $flow_dir/lib/hooks.tcl
+set clock_tree_hook [layout_hook clock_tree]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -210,9 +212,8 @@ estimate_parasitics -placement
 set_cts_config -skip_nets [lmap net $tree_skips {$net getName}]
 if {[llength $leaf_gates]} {
   detailed_placement
-  set_cts_config -leaf_gates [get_cells $leaf_gates]
 }
-clock_tree_synthesis -max_skew $clock_max_skew
+source $clock_tree_hook
 
 # MACROS ON THE REGISTER TREE
 # Each macro clock pin gets a copy of the nearest leaf cell of its clock, fed
@@ -488,7 +489,7 @@ close $report
 set timing_report $cts_dir/txgb_cts_timing.rpt
 file delete $timing_report
 foreach scene $all_scenes {
-  report_checks -scene $scene -path_delay min_max -group_path_count 2 -format full_clock_expanded \
+  report_checks -scenes $scene -path_delay min_max -group_path_count 2 -format full_clock_expanded \
     -fields {slew capacitance} -digits 1 >> $timing_report
 }
 

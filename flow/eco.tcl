@@ -66,7 +66,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set violations 0
   foreach scene $all_scenes {
     foreach side {max min} {
-      set path [lindex [find_timing_paths -scene $scene -path_delay $side -group_path_count 1] 0]
+      set path [lindex [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1] 0]
       if {$path ne "" && [get_property $path slack] < 0} {
         incr violations
       }
@@ -224,7 +224,7 @@ set timing_report $eco_dir/txgb_eco_timing.rpt
 file delete $timing_report
 foreach scene $all_scenes {
   foreach clock [all_clocks] {
-    report_checks -scene $scene -path_group [get_name $clock] -path_delay min_max -group_path_count 2 \
+    report_checks -scenes $scene -path_group [get_name $clock] -path_delay min_max -group_path_count 2 \
       -format full_clock_expanded -fields {slew capacitance} -digits 1 >> $timing_report
   }
 }

@@ -3,6 +3,9 @@ set handoff_dir $::env(HANDOFF_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 file mkdir $handoff_dir
 
+source [file join [file dirname [file normalize [info script]]] lib hooks.tcl]
+source [layout_hook wire_shapes]
+
 read_db [expr {[info exists ::env(HANDOFF_ODB)] ? $::env(HANDOFF_ODB) : "$build_dir/eco/txgb_eco.odb"}]
 set block [ord::get_db_block]
 
@@ -74,30 +77,12 @@ proc overlaps {a b} {
 set edge_band [expr {[[$tech findLayer M4] getPitch] * 10}]
 set inner [list [expr {[$die xMin] + $edge_band}] [expr {[$die yMin] + $edge_band}] \
   [expr {[$die xMax] - $edge_band}] [expr {[$die yMax] - $edge_band}]]
-set shape [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     continue
   }
-  set boxes {}
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      lassign [$shape getViaXY] x y
-      foreach via_box [$via getBoxes] {
-        lappend boxes [list [[$via_box getTechLayer] getName] [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
-          [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
-      }
-    } else {
-      lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
+  set boxes [lmap box [wire_boxes $wire] {lreplace $box 0 0 [[lindex $box 0] getName]}]
   foreach box $boxes {
     set layer [lindex $box 0]
     if {![dict exists $notches $layer]} {

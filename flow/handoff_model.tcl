@@ -7,7 +7,7 @@ if {[llength $corners] != 1} {
 set corner [lindex $corners 0]
 set model_file $::env(HANDOFF_MODEL)
 
-write_timing_model -corner $corner -library_name txgb_func_$corner -cell_name txgb $model_file
+write_timing_model -scene $corner -library_name txgb_func_$corner -cell_name txgb $model_file
 
 # REGISTER FILES
 set macro_names {}

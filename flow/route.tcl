@@ -103,7 +103,7 @@ set timing_report $route_dir/txgb_final_timing.rpt
 file delete $timing_report
 foreach scene $all_scenes {
   foreach clock [all_clocks] {
-    report_checks -scene $scene -path_group [get_name $clock] -path_delay min_max -group_path_count 2 \
+    report_checks -scenes $scene -path_group [get_name $clock] -path_delay min_max -group_path_count 2 \
       -format full_clock_expanded -fields {slew capacitance} -digits 1 >> $timing_report
   }
 }

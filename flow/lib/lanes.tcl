@@ -108,7 +108,7 @@ proc lane_window_slacks {clock scenes} {
   foreach scene $scenes {
     set slacks {}
     foreach side {max min} {
-      set path [lindex [find_timing_paths -path_group $clock -scene $scene -path_delay $side -group_path_count 1] 0]
+      set path [lindex [find_timing_paths -path_group $clock -scenes $scene -path_delay $side -group_path_count 1] 0]
       lappend slacks [get_property $path slack]
     }
     lappend result $scene $slacks
@@ -275,7 +275,7 @@ proc lane_bit_slacks {prefix bits scene} {
     set port [get_ports "${prefix}_data\[$bit\]"]
     set slacks {}
     foreach side {max min} {
-      lappend slacks [get_property [lindex [find_timing_paths -to $port -scene $scene -path_delay $side] 0] slack]
+      lappend slacks [get_property [lindex [find_timing_paths -to $port -scenes $scene -path_delay $side] 0] slack]
     }
     lappend result $slacks
   }

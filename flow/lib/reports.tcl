@@ -53,7 +53,7 @@ proc timing_lines {scenes} {
     foreach clock [all_clocks] {
       set name [get_name $clock]
       foreach {side check} {max setup min hold} {
-        set paths [find_timing_paths -path_group $name -scene $scene -path_delay $side \
+        set paths [find_timing_paths -path_group $name -scenes $scene -path_delay $side \
           -group_path_count 100000 -endpoint_path_count 1]
         if {![llength $paths]} {
           continue
