@@ -68,20 +68,41 @@ early: $(BUILD)/place/txgb_placed.def
 	$(SIGNOFF) run signoff/txgb.toml --early $(BUILD)/place/txgb_placed.def --out $(BUILD)/signoff/early
 
 # SIGN-OFF
-# Every result from the RTL to the GDS, the sign-off command, and the project's
-# own checks of what it does not measure, for release 1.1, the gated level
-# (release 2.1) and the single-port level (release 3.0). The compact level
-# (release 2.0) is built for release 2.1's link-stopped comparison, but its own
-# sign-off (make signoff-compact) is left out to keep the run short, as are
-# those of releases 1.2 to 1.4 (make signoff-eco1, signoff-spares,
-# signoff-eco2). Each runs whatever the others give.
-signoff: final
-	status=0; \
-	$(SIGNOFF) run signoff/txgb.toml || status=1; \
-	$(MAKE) --no-print-directory reports || status=1; \
-	$(MAKE) --no-print-directory compact || status=1; \
-	$(MAKE) --no-print-directory signoff-lp || status=1; \
-	$(MAKE) --no-print-directory signoff-sp || status=1; \
+# Every level from the RTL to the GDS, ECOs included; then the sign-off command on
+# each configuration in signoff/, SIGNOFF_JOBS runs side by side; then each level's
+# own checks and benches, one level at a time. Each step runs whatever the others
+# give. The summary gives one verdict a level, the command's, beside the result of
+# its own checks, with the run's wall time and the peak memory of its largest process.
+SIGNOFF_JOBS ?= 2
+SIGNOFF_LEVELS := txgb:reports txgb_eco1:eco1-own-checks txgb_spares:spares-own-checks txgb_eco2:eco2-own-checks \
+  txgb_compact:compact-own-checks txgb_lp:lp-own-checks txgb_sp:sp-own-checks
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+SIGNOFF_CONFIGURATIONS := $(foreach entry,$(SIGNOFF_LEVELS),$(firstword $(subst :, ,$(entry))))
+
+signoff: final eco1 spares eco2 compact lp sp
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@ls signoff/*.toml | grep -v -e '_common\.toml$$' -e '\.limits\.toml$$' | sed 's|signoff/||; s|\.toml$$||' | sort > $(SIGNOFF_LOGS)/found.txt
+	@printf '%s\n' $(SIGNOFF_CONFIGURATIONS) | sort | diff - $(SIGNOFF_LOGS)/found.txt \
+	  || { echo "make signoff and signoff/ name different configurations"; exit 1; }
+	printf '%s\n' $(SIGNOFF_CONFIGURATIONS) | xargs -P $(SIGNOFF_JOBS) -n 1 sh -c \
+	  '/usr/bin/time -v -o $(SIGNOFF_LOGS)/$$1.time $(SIGNOFF) run signoff/$$1.toml > $(SIGNOFF_LOGS)/$$1.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/$$1.status; tail -1 $(SIGNOFF_LOGS)/$$1.log' sh || true
+	for entry in $(SIGNOFF_LEVELS); do \
+	  level=$${entry%%:*}; \
+	  { $(MAKE) --no-print-directory $${entry#*:} 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$level.checks; } \
+	    | tee $(SIGNOFF_LOGS)/$$level.checks.log; \
+	done
+	@status=0; \
+	for level in $(SIGNOFF_CONFIGURATIONS); do \
+	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$level.log 2>/dev/null | tail -1); \
+	  [ -n "$$verdict" ] || verdict="SIGNOFF ERROR $$level: the run gave no verdict"; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$level.status 2>/dev/null)" = 0 ] || status=1; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$level.checks 2>/dev/null)" = 0 ]; then checks=PASS; else checks=FAIL; status=1; fi; \
+	  wall=$$(sed -n 's/.*Elapsed (wall clock) time.*: //p' $(SIGNOFF_LOGS)/$$level.time 2>/dev/null); \
+	  memory=$$(awk '/Maximum resident set size/ {printf "%.1f", $$NF / 1048576}' $(SIGNOFF_LOGS)/$$level.time 2>/dev/null); \
+	  printf '%-13s own checks %-4s  run %-9s %5s GB  %s\n' $$level $$checks "$$wall" "$$memory" "$$verdict"; \
+	done > $(BUILD)/signoff/summary.txt; \
+	cat $(BUILD)/signoff/summary.txt; \
 	exit $$status
 
 clean-layout:
@@ -237,7 +258,7 @@ top-trial: $(TRIAL_DIR)/txgb_pair.png
 # apart. Own checks read the patched sources through ECO 2's design file.
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_DIR) LEVEL=txgb_compact NETLIST=$(ECO2_SYNTH_DIR)/txgb.v
 
-.PHONY: compact-place compact-check compact-early compact compact-reports compact-pictures signoff-compact \
+.PHONY: compact-place compact-check compact-early compact compact-reports compact-pictures signoff-compact compact-own-checks \
   handoff-compact check-model-compact
 
 compact-place: $(ECO2_SYNTH_DIR)/txgb.v
@@ -258,7 +279,13 @@ compact-reports: compact
 signoff-compact: compact
 	status=0; \
 	$(SIGNOFF) run signoff/txgb_compact.toml || status=1; \
+	$(MAKE) --no-print-directory compact-own-checks || status=1; \
+	exit $$status
+
+compact-own-checks: compact
+	status=0; \
 	$(MAKE) --no-print-directory compact-reports || status=1; \
+	$(MAKE) --no-print-directory compact-equiv || status=1; \
 	exit $$status
 
 # Releases 1.4 and 2.0 at one scale, units in colour.

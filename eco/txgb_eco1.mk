@@ -7,7 +7,7 @@ ECO1_PATCHES := eco/txgb_eco1_design.patch $(wildcard eco/txgb_eco1_bench.patch)
 ECO1_COPIED := $(sort $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv model/*.py))
 ECO1_RTL := $(ECO1_SRC)/rtl/txgb_pkg.sv $(addprefix $(ECO1_SRC)/,$(filter-out rtl/txgb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
-.PHONY: eco1-src eco1-model eco1-function
+.PHONY: eco1-src eco1-model eco1-function eco1-own-checks
 
 eco1-src: $(ECO1_SRC)/applied
 
@@ -73,8 +73,13 @@ ECO1_REPORTS = $(MAKE) --no-print-directory REPORT_DIR=$(ECO1_DIR)/reports FINAL
 
 signoff-eco1: eco1
 	status=0; \
-	$(MAKE) --no-print-directory eco1-cones || status=1; \
 	$(SIGNOFF) run signoff/txgb_eco1.toml || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	exit $$status
+
+eco1-own-checks: eco1
+	status=0; \
+	$(MAKE) --no-print-directory eco1-cones || status=1; \
 	DESIGN=eco/txgb_eco1.json $(ECO1_REPORTS) reports || status=1; \
 	$(MAKE) --no-print-directory eco1-equiv || status=1; \
 	exit $$status

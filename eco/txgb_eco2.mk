@@ -6,7 +6,7 @@ ECO2_SRC := $(ECO2_DIR)/src
 ECO2_PATCHES := $(ECO1_PATCHES) eco/txgb_eco2_design.patch eco/txgb_eco2_bench.patch
 ECO2_RTL := $(ECO2_SRC)/rtl/txgb_pkg.sv $(addprefix $(ECO2_SRC)/,$(filter-out rtl/txgb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
-.PHONY: eco2-src eco2-model eco2-function eco2-handshake eco2 eco2-cones signoff-eco2 handoff-eco2 check-model-eco2
+.PHONY: eco2-src eco2-model eco2-function eco2-handshake eco2 eco2-cones signoff-eco2 eco2-own-checks handoff-eco2 check-model-eco2
 
 eco2-src: $(ECO2_SRC)/applied
 
@@ -78,9 +78,14 @@ ECO2_REPORTS = $(MAKE) --no-print-directory REPORT_DIR=$(ECO2_DIR)/reports FINAL
 
 signoff-eco2: eco2
 	status=0; \
+	$(SIGNOFF) run signoff/txgb_eco2.toml || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks || status=1; \
+	exit $$status
+
+eco2-own-checks: eco2
+	status=0; \
 	$(MAKE) --no-print-directory eco2-handshake || status=1; \
 	$(MAKE) --no-print-directory eco2-cones || status=1; \
-	$(SIGNOFF) run signoff/txgb_eco2.toml || status=1; \
 	DESIGN=eco/txgb_eco2.json $(ECO2_REPORTS) reports || status=1; \
 	$(MAKE) --no-print-directory eco2-equiv || status=1; \
 	exit $$status

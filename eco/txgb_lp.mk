@@ -9,7 +9,7 @@ LP_RTL := $(LP_SRC)/rtl/txgb_pkg.sv $(addprefix $(LP_SRC)/,$(filter-out rtl/txgb
 LP_SYNTH_DIR := $(LP_DIR)/synth
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP_DIR) LEVEL=txgb_lp NETLIST=$(LP_SYNTH_DIR)/txgb.v
 
-.PHONY: lp-src lp-function lp-gating lp-gating-before lp-place lp-check lp-early lp lp-reports signoff-lp \
+.PHONY: lp-src lp-function lp-gating lp-gating-before lp-place lp-check lp-early lp lp-reports signoff-lp lp-own-checks \
   handoff-lp check-model-lp lp-top-trial lp-pictures
 
 lp-src: $(LP_SRC)/applied
@@ -63,11 +63,17 @@ lp-reports: lp
 
 signoff-lp: lp
 	status=0; \
+	$(SIGNOFF) run signoff/txgb_lp.toml || status=1; \
+	$(MAKE) --no-print-directory lp-own-checks || status=1; \
+	exit $$status
+
+lp-own-checks: lp
+	status=0; \
 	$(MAKE) --no-print-directory lp-gating || status=1; \
 	$(MAKE) --no-print-directory lp-gating-mutants || status=1; \
-	$(SIGNOFF) run signoff/txgb_lp.toml || status=1; \
 	$(MAKE) --no-print-directory lp-reports || status=1; \
 	$(MAKE) --no-print-directory lp-stopped-power || status=1; \
+	$(MAKE) --no-print-directory lp-equiv || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

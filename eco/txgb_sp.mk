@@ -9,7 +9,7 @@ SP_RTL := $(SP_SRC)/rtl/txgb_pkg.sv $(addprefix $(SP_SRC)/,$(filter-out rtl/txgb
 SP_SYNTH_DIR := $(SP_DIR)/synth
 SP_MAKE = $(MAKE) --no-print-directory BUILD=$(SP_DIR) LEVEL=txgb_sp NETLIST=$(SP_SYNTH_DIR)/txgb.v
 
-.PHONY: sp-src sp-function sp-bank sp-gating sp-place sp-check sp-early sp sp-reports signoff-sp \
+.PHONY: sp-src sp-function sp-bank sp-gating sp-place sp-check sp-early sp sp-reports signoff-sp sp-own-checks \
   handoff-sp check-model-sp check-views-sp sp-top-trial sp-pictures sp-mutants sp-scan-ce sp-causes sp-stopped-power
 
 sp-src: $(SP_SRC)/applied
@@ -66,11 +66,16 @@ sp-reports: sp
 
 signoff-sp: sp
 	status=0; \
+	$(SIGNOFF) run signoff/txgb_sp.toml || status=1; \
+	$(MAKE) --no-print-directory sp-own-checks || status=1; \
+	exit $$status
+
+sp-own-checks: sp
+	status=0; \
 	$(MAKE) --no-print-directory sp-bank || status=1; \
 	$(MAKE) --no-print-directory sp-gating || status=1; \
 	$(MAKE) --no-print-directory sp-mutants || status=1; \
 	$(MAKE) --no-print-directory sp-scan-ce || status=1; \
-	$(SIGNOFF) run signoff/txgb_sp.toml || status=1; \
 	$(MAKE) --no-print-directory sp-reports || status=1; \
 	$(MAKE) --no-print-directory sp-stopped-power || status=1; \
 	$(MAKE) --no-print-directory sp-causes || status=1; \

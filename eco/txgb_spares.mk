@@ -3,7 +3,7 @@
 # release 1.2's routed database. The RTL and bench are release 1.2's.
 SPARES_DIR := $(BUILD)/spares
 
-.PHONY: spares signoff-spares handoff-spares check-model-spares
+.PHONY: spares signoff-spares spares-own-checks handoff-spares check-model-spares
 
 # GDS AND PICTURES
 $(SPARES_DIR)/gds/txgb.sha256: scripts/merge_gds.py $(SPARES_DIR)/eco/txgb_eco.def FORCE
@@ -38,6 +38,11 @@ SPARES_REPORTS = $(MAKE) --no-print-directory REPORT_DIR=$(SPARES_DIR)/reports F
 signoff-spares: spares $(ECO1_DIR)/synth/txgb.v
 	status=0; \
 	$(SIGNOFF) run signoff/txgb_spares.toml || status=1; \
+	$(MAKE) --no-print-directory spares-own-checks || status=1; \
+	exit $$status
+
+spares-own-checks: spares $(ECO1_DIR)/synth/txgb.v
+	status=0; \
 	DESIGN=eco/txgb_eco1.json $(SPARES_REPORTS) reports || status=1; \
 	$(MAKE) --no-print-directory spares-equiv || status=1; \
 	exit $$status
