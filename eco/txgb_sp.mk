@@ -10,7 +10,7 @@ SP_SYNTH_DIR := $(SP_DIR)/synth
 SP_MAKE = $(MAKE) --no-print-directory BUILD=$(SP_DIR) LEVEL=txgb_sp NETLIST=$(SP_SYNTH_DIR)/txgb.v
 
 .PHONY: sp-src sp-function sp-bank sp-gating sp-place sp-check sp-early sp sp-reports signoff-sp sp-own-checks \
-  handoff-sp check-model-sp check-views-sp sp-top-trial sp-pictures sp-mutants sp-scan-ce sp-causes sp-stopped-power
+  handoff-sp check-model-sp check-views-sp sp-top-trial sp-pictures sp-mutants sp-scan-ce sp-causes sp-macro-hold sp-stopped-power
 
 sp-src: $(SP_SRC)/applied
 
@@ -79,6 +79,7 @@ sp-own-checks: sp
 	$(MAKE) --no-print-directory sp-reports || status=1; \
 	$(MAKE) --no-print-directory sp-stopped-power || status=1; \
 	$(MAKE) --no-print-directory sp-causes || status=1; \
+	$(MAKE) --no-print-directory sp-macro-hold || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
@@ -136,6 +137,25 @@ sp-causes: lp sp
 	mkdir -p $(SP_DIR)/causes
 	python3 scripts/wire_causes.py $(LP_DIR)/eco/txgb_eco.def $(SP_DIR)/causes/release21.txt
 	python3 scripts/wire_causes.py $(SP_DIR)/eco/txgb_eco.def $(SP_DIR)/causes/release30.txt
+
+# HOLD AT THE MACRO INPUTS
+# The hold budget at FF of every write data pin of the banks and the FIFOs, term by term, and
+# the hold cells by the endpoints that they reach, for the final layouts of releases 2.1 and
+# 3.0 and for their tree stages on the placement estimate, where most hold cells are added.
+SP_HOLD_RUN = FLOW_HOME=$(FLOW_HOME) CHECK_CORNER=FF timeout $(STA_SECONDS) $(OPENROAD) -no_splash -exit scripts/macro_hold.tcl
+
+sp-macro-hold: lp sp
+	mkdir -p $(SP_DIR)/macro_hold
+	CHECK_DEF=$(LP_DIR)/eco/txgb_eco.def CHECK_SPEF=$(LP_DIR)/eco/txgb_eco_ff.spef \
+	  CHECK_REPORT=$(SP_DIR)/macro_hold/release21_final.txt $(SP_HOLD_RUN) > $(SP_DIR)/macro_hold/release21_final.log 2>&1
+	CHECK_DEF=$(SP_DIR)/eco/txgb_eco.def CHECK_SPEF=$(SP_DIR)/eco/txgb_eco_ff.spef \
+	  CHECK_REPORT=$(SP_DIR)/macro_hold/release30_final.txt $(SP_HOLD_RUN) > $(SP_DIR)/macro_hold/release30_final.log 2>&1
+	CHECK_DEF=$(LP_DIR)/cts/txgb_cts.def CHECK_SPEF=placement \
+	  CHECK_REPORT=$(SP_DIR)/macro_hold/release21_tree.txt $(SP_HOLD_RUN) > $(SP_DIR)/macro_hold/release21_tree.log 2>&1
+	CHECK_DEF=$(SP_DIR)/cts/txgb_cts.def CHECK_SPEF=placement \
+	  CHECK_REPORT=$(SP_DIR)/macro_hold/release30_tree.txt $(SP_HOLD_RUN) > $(SP_DIR)/macro_hold/release30_tree.log 2>&1
+	grep -h -E "^(Hold|fake)|after the launch clock|needed after|given without|hold cell count|^  slack" \
+	  $(SP_DIR)/macro_hold/release21_final.txt $(SP_DIR)/macro_hold/release30_final.txt
 
 # STOPPED-LINK POWER
 # The project's own power run of the final netlists of releases 2.1 and 3.0 with the link

@@ -29,7 +29,12 @@ file mkdir [file dirname $report_file]
 if {$corner ni {SS FF}} {
   finish "$report_title at $corner" {} [list "unknown corner $corner"]
 }
-foreach input [list $def_file $spef_file $sdc_file] {
+# CHECK_SPEF=placement times a placed layout on the flow's placement estimate instead.
+set inputs [list $def_file $sdc_file]
+if {$spef_file ne "placement"} {
+  lappend inputs $spef_file
+}
+foreach input $inputs {
   if {![file exists $input]} {
     finish "$report_title at $corner" {} [list "missing input $input"]
   }
@@ -60,7 +65,13 @@ foreach macro {fakeregfile_128x64 fakeram7_128x64 fakeregfile_64x64} {
 read_def $def_file
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $spef_file
+if {$spef_file eq "placement"} {
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+} else {
+  read_spef $spef_file
+}
 
 # Nets that the extraction left out would time as ideal wires. Drivers of loaded nets
 # without parasitics are kept, so each check can tell whether one lies on its paths.
