@@ -68,8 +68,9 @@ early: $(BUILD)/place/txgb_placed.def
 	$(SIGNOFF) run signoff/txgb.toml --early $(BUILD)/place/txgb_placed.def --out $(BUILD)/signoff/early
 
 # SIGN-OFF
-# Every level from the RTL to the GDS, ECOs included; then the sign-off command on
-# each configuration in signoff/, SIGNOFF_JOBS runs side by side; then each level's
+# Every level from the RTL to the GDS, ECOs included, with the patched sources and
+# synthesis that the ECOs' configurations read; then the sign-off command on each
+# configuration in signoff/, SIGNOFF_JOBS runs side by side; then each level's
 # own checks and benches, one level at a time. Each step runs whatever the others
 # give. The summary gives one verdict a level, the command's, beside the result of
 # its own checks, with the run's wall time and the peak memory of its largest process.
@@ -79,7 +80,7 @@ SIGNOFF_LEVELS := txgb:reports txgb_eco1:eco1-own-checks txgb_spares:spares-own-
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_CONFIGURATIONS := $(foreach entry,$(SIGNOFF_LEVELS),$(firstword $(subst :, ,$(entry))))
 
-signoff: final eco1 spares eco2 compact lp sp
+signoff: final eco1 spares eco2 compact lp sp $(ECO1_SYNTH_DIR)/txgb.v $(ECO2_SYNTH_DIR)/txgb.v
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@ls signoff/*.toml | grep -v -e '_common\.toml$$' -e '\.limits\.toml$$' | sed 's|signoff/||; s|\.toml$$||' | sort > $(SIGNOFF_LOGS)/found.txt
 	@printf '%s\n' $(SIGNOFF_CONFIGURATIONS) | sort | diff - $(SIGNOFF_LOGS)/found.txt \
