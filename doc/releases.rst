@@ -309,3 +309,24 @@ of two release 3.0 copies (``make sp-top-trial``) passes its DRC and route
 checks and fails its timing comparison on the ring, for the same cause
 (r25). The skew and latency reports of release 3.0 are
 ``runs/r26_lane_skew.txt`` and ``runs/r26_latency.txt``.
+
+Release 3.0.1, scripts only
+---------------------------
+
+Release 3.0.1 is commit ``db21bd6``. It changes scripts and records, and
+every layout is byte for byte release 3.0's (r27). The layout scripts now
+keep to OpenROAD's commands and options: the clock tree builder's skew limit
+and leaf gates and the database's wire shape iterator, which only the place
+and route tool takes, stand in hooks in ``tools/hooks``, and the timing
+commands use the forms that both tools take. ``make layout-options``
+compares every command and option of the scripts with OpenROAD's. ``make
+signoff`` judges all seven configurations in ``signoff/``, two sign-off runs
+side by side, with one verdict a level and each level's own checks and
+benches. ``make sp-macro-hold`` gives the hold budget at the macro inputs.
+
+From a clean checkout, ``make signoff`` ended with exit 0 after 160 min and
+gave SIGNOFF PASS for release 3.0 (29 checks, the lock among them) and
+SIGNOFF OPEN for the six other configurations, each on its earlier open
+items. Every own check passed, ``make handoff-sp`` and ``make
+check-views-sp`` passed, and every final DEF repeats (r27). r27 also gives
+the hold budget at the macro inputs, which corrects r25's cause.

@@ -280,3 +280,12 @@ forwarded-clock windows are not meaningful (see the records).
      - 19 over the adjusted capacity, 0 over real tracks
      - 0
      - 12,259 core, 5,985 cells
+   * - r27
+     - ``db21bd6``
+     - release 3.0.1 from a clean checkout: make signoff over all seven configurations in 160 min, two sign-off runs side by side, peak 32.7 GB; OPEN for releases 1.1 to 2.1, PASS for release 3.0; every final DEF repeats; builds of ``1112eb1`` and of the new scripts equal; layout tool options in hooks
+     - +84.4 (sign-off, func SS); lane windows +1.06
+     - 0
+     - +10.4 (FF); lane windows +1.79 (SS)
+     - 19 over the adjusted capacity, 0 over real tracks
+     - 0
+     - 12,259 core, 5,985 cells

@@ -313,7 +313,8 @@ SRAMs' inputs rose from 173 to 598, and 471 more stand before the OAI22
 multiplexers that feed the SRAMs' write data: the bank gates are sinks of
 the tree, but the macro clocks still arrive after the registers that launch
 address and data at FF (design review, V2). About 710 stand before the
-inverters that feed the FIFO macros' inputs.
+inverters that feed the FIFO macros' inputs. r27 gives the hold budget of
+these inputs term by term and corrects this cause.
 
 Release 3.0 against release 2.1
 -------------------------------
