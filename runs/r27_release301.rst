@@ -238,7 +238,7 @@ left by the estimate. We did not trace the rest; one hold cell adds 12 to
 Release run
 -----------
 
-Release 3.0.1 is commit ``db21bd6``. We cloned it beside the shared lock,
+Release 3.0.1 is commit ``db21bd6``. We cloned it where sign-off finds the locked limits,
 made ``build`` a link to an empty folder, and ran ``make signoff``, then
 ``make handoff-sp check-views-sp`` in the same checkout. A first run at
 ``c9e2bcc`` was stopped after its first two sign-off runs: ``txgb_eco1``
