@@ -69,7 +69,13 @@ and not a mode of operation.
 ``lane2_clk`` is gated off in two-lane operation. ``lane2_rst_n`` must be
 asserted before the clock stops and held asserted until it runs again. This
 is part of the fix for a stale lane 2 read pointer at the next three-lane
-start (TXGB design review, R3).
+start (TXGB design review, R3). ``lane01_clk`` may stop in the same way while
+``lane01_rst_n`` is asserted.
+
+``core_clk`` may stop or relock only while the link is stopped or
+``core_rst_n`` is asserted. A stop inside a link underruns and restarts it,
+or, if shorter, leaves the latency outside its window until the next link
+start.
 
 Each forwarded clock is its lane clock driven through one clock cell, and it
 runs whenever the lane clock runs. Data and forwarded clock leave on the same
@@ -139,9 +145,9 @@ Resets of one domain).
      - effect
    * - ``core_rst_n``
      - Clears the ingress buffer, the credit counter, the coded stream, the
-       counters and the configuration copy. ``tl_credit`` stays low and
-       ``tl_valid`` is ignored while it is asserted. The run flags fall and
-       the lanes drive zeros. After release the core fetches the configuration
+       counters and the configuration copy. ``tl_credit`` is low from the
+       first ``core_clk`` edge of the reset, and ``tl_valid`` is ignored while
+       it is asserted. The run flags fall and the lanes drive zeros. After release the core fetches the configuration
        and starts fresh if ``link_enable`` is set.
    * - ``lane01_rst_n``
      - Resets the read sides and outputs of lanes 0 and 1 to zero. The core
@@ -599,9 +605,10 @@ ECO 2). Its views come from ``make handoff-eco2`` in ``build/eco2/handoff``.
   order and length. Capture patterns must be made again for the new cells.
 * ``ring_clk`` may now stop, or run slow, across ``core_rst_n``: the first
   capture after the reset is valid. It shows the snapshot from before the
-  reset until the first new one reaches the ring, 12 to 14 ring cycles after
-  the reset ends at 100 MHz. With releases 1.2 and 1.3 the limit of 38 MHz
-  stands (TXGB design review, E4).
+  reset until the first new one reaches the ring, on the 10th or 11th
+  ``ring_clk`` edge after the reset ends at 100 MHz, or the 13th or 14th when
+  a configuration request from before the reset is still high then. With
+  releases 1.2 and 1.3 the limit of 38 MHz stands (TXGB design review, E4).
 
 Release 2.0
 -----------

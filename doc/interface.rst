@@ -201,7 +201,8 @@ third ``core_clk`` edge after ``core_rst_n`` rises.
 ``tl_credit`` is high for one cycle per credit returned. After reset the block
 owes 256 credits, and it owes one more for each entry that leaves the buffer.
 The sender starts with no credits after ``core_rst_n`` and may send one
-transfer per credit received. A dropped transfer takes no entry, so it returns
+transfer per credit received. A credit may be used in the cycle of its
+``tl_credit`` pulse. A dropped transfer takes no entry, so it returns
 no credit.
 
 .. list-table::
@@ -246,7 +247,8 @@ configuration. On a ``ring_clk`` edge:
 ``ring_out`` is shift register bit 0. Shifting 170 bits out and in reads every
 field and writes the configuration, whose bits are the first 25 shifted in.
 Capture and update on one edge write the update register from the old shift
-contents and load the snapshot.
+contents and load the snapshot, with bits 24:0 from the update register as it
+was before that edge.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +313,8 @@ contents and load the snapshot.
      - ``lane_underruns``
      - read
      - 0
-     - underruns and overflows that restarted the link
+     - link restarts caused by an underrun or an overflow, one for each
+       restart however many lanes underran
 
 The counters wrap, but for ``credit_errors`` from release 1.2 on (below).
 They and the applied fields are reset by ``core_rst_n``, and the ring's copies
@@ -464,8 +467,10 @@ acknowledge is seen low.
    * - ``core_rst_n`` ends with ``ring_clk`` at 100 MHz
      - first snapshot loaded 48 core cycles after the reset ends
      - first snapshot loaded when both the reset wait and the configuration
-       copy have ended. The ring samples it 12 to 14 ring cycles after the
-       reset ends, against 7 to 9 in release 1.3.
+       copy have ended. The ring samples it on the 10th or 11th
+       ``ring_clk`` edge after the reset ends, or the 13th or 14th when a
+       configuration request from before the reset is still high then,
+       against 7 to 9 in release 1.3.
    * - ``core_rst_n`` cuts a status handshake short with ``ring_clk``
        stopped, or below 38 MHz
      - the ring can sample the snapshot while the core loads a new one, so a

@@ -397,8 +397,10 @@ record.
 
 The limit of one lane cycle is on the spread between runs, each at a fixed
 phase. Under drift the phase moves during a run, so one run's latencies sweep
-the whole range, and the tracker's lag (section Read phase) can carry a launch
-up to 6.4 ps past either end at 100 ppm. The bench's drift test measured
+the whole range, and a launch can come up to 10 ps past either end at 100 ppm.
+The tracker's lag (section Read phase) gives 6.4 ps of that, the drift over
+the 26 ns from the last counted read to the launch 2.6 ps, and the bench's
+1 ps time step the rest. The bench's drift test measured
 launches from 21.997 to 24.008 ns, and a spread of 2.002 ns over the
 three-lane transfers of one run (r10).
 
@@ -474,7 +476,8 @@ reports that it has stopped. At the start the core:
 
 Lanes 0 and 1 share one run flag, synchronized once into ``lane01_clk``, so
 both start on the same lane clock edge and stay in step. Lane 2 has its own
-flag, which stays low in two-lane operation.
+flag, which stays low in two-lane operation. Lane 2's first word of a link
+launches between 3.2 ns before and 0.4 ns after lane 0's.
 
 Orderly stop
 ~~~~~~~~~~~~
@@ -530,6 +533,10 @@ A restart happens after an underrun, an overflow, or a reset of an active lane
 4. starts again (not fresh) once every active lane is out of reset and
    stopped.
 
+Each lane stops when its own synchronized run flag falls, so lane 2 can drive
+a few more written words than lanes 0 and 1, and a reset in the first cycles
+of a link can leave the start of the idle fill on lane 2 alone.
+
 Transfers already taken from the ingress buffer and not yet read out by lane
 0 are lost. Their credits were returned when they left the buffer, and they
 are counted in ``data_blocks``. The new link begins with frame 0, zero parity
@@ -546,8 +553,9 @@ Resets of one domain
    * - ``core_rst_n``
      - clears the ingress buffer, the credit counter (256 at release), the
        coded stream, the counters and the configuration copy. ``tl_credit`` is
-       low and ``tl_valid`` is ignored while it is asserted. The run flags fall,
-       so the lanes stop and drive zeros. After release the core fetches the
+       low from the first ``core_clk`` edge of the reset, and ``tl_valid`` is
+       ignored while it is asserted. The run flags fall, so the lanes stop and
+       drive zeros. After release the core fetches the
        configuration and starts fresh if ``link_enable`` is set.
    * - ``lane01_rst_n``
      - resets the read sides and outputs of lanes 0 and 1 to zero. The core
@@ -598,7 +606,10 @@ than ``ring_clk`` reaches the core once ``core_clk`` runs, and a status copy
 that the core requests while ``ring_clk`` is stopped reaches the ring once
 ``ring_clk`` runs again. A router can therefore configure a port whose
 ``core_clk`` is gated, or whose PLL relocks without a core reset. The cases are
-listed in TXGB interface, section Handshakes.
+listed in TXGB interface, section Handshakes. ``core_clk`` may stop or relock
+only while the link is stopped or ``core_rst_n`` is asserted. A stop inside a
+link underruns and restarts it, or, if shorter, leaves the latency outside its
+window until the next link start.
 
 Sizing
 ------
