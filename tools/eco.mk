@@ -206,3 +206,56 @@ $(SP_EQ_DIR)/placed.pass: $(SP_DIR)/place/txgb_placed.v $(SP_SYNTH_DIR)/txgb.v t
 	  EQ_NETLIST=$(SP_DIR)/place/txgb_placed.v EQ_REMOVE=scan_out EQ_WORK=$(SP_EQ_DIR)/placed \
 	  EQ_STAGES=$(SP_SYNTH_DIR)/stages tools/equiv.sh $(SP_RTL)
 	touch $@
+
+# ECO 3 TOOL STEPS
+# Synthesis of the sources with release 3.0's patches and ECO 3's, for the proof, and the
+# base-layer stage on release 3.0's routed database with the ECO's own constraints.
+ECO3_SYNTH_DIR := $(ECO3_DIR)/synth
+
+$(ECO3_SYNTH_DIR)/txgb.sha256: $(ECO3_RTL) $(TXGB_SDC) tools/synth.tcl tools/tools.mk FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(GATESYN) --version | sha256sum; echo "$(SP_SYNTH_MACROS)" | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO 3 synthesis inputs changed"; fi
+
+$(ECO3_SYNTH_DIR)/txgb.v: $(ECO3_SYNTH_DIR)/txgb.sha256
+	find $(ECO3_SYNTH_DIR) -mindepth 1 ! -name txgb.sha256 -exec rm -rf {} +
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_MACROS="$(SP_SYNTH_MACROS)" $(GATESYN) tools/synth.tcl $(ECO3_SYNTH_DIR) $(ECO3_RTL) \
+	  > $(ECO3_SYNTH_DIR)/txgb.log 2>&1 || { tail -30 $(ECO3_SYNTH_DIR)/txgb.log; exit 1; }
+	grep "FLOW-040" $(ECO3_SYNTH_DIR)/txgb.log
+	cat $(ECO3_SYNTH_DIR)/txgb_summary.txt
+
+ECO3_LAYOUT := $(ECO3_DIR)/eco
+ECO3_RESULTS := $(addprefix $(ECO3_LAYOUT)/,txgb_eco.odb txgb_eco.def txgb_eco.v txgb_eco_ss.spef txgb_eco_ff.spef txgb_eco_tt.spef)
+$(ECO3_RESULTS): LEVEL = txgb_sp
+$(ECO3_RESULTS): NETLIST = $(SP_SYNTH_DIR)/txgb.v
+$(ECO3_RESULTS): SDC = $(ECO3_SDC)
+
+# The stage reads release 3.0's level settings and netlist, whatever the calling make gives.
+ECO3_FLOW_INPUTS := flow/setup.tcl flow/levels/txgb_sp.tcl $(sort $(wildcard flow/lib/*.tcl)) \
+  $(sort $(wildcard constraints/*.sdc)) tools/layout.mk $(LAYOUT_HOOK_FILES) $(SP_SYNTH_DIR)/txgb.v
+
+$(ECO3_LAYOUT)/txgb_eco.sha256: $(ECO3_FLOW_INPUTS) $(ECO3_SDC) eco/txgb_eco3.tcl eco/txgb_eco_lib.tcl \
+    $(SP_DIR)/eco/txgb_eco.odb FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(ECO3_RESULTS) &: $(ECO3_LAYOUT)/txgb_eco.sha256
+	STAGE_START=$(SP_DIR) STAGE_OUT=$(ECO3_LAYOUT) $(call layout_step,eco/txgb_eco3.tcl,$(ECO3_LAYOUT)/eco.log)
+	grep -E "^(lane_stages|lane_reset|ring_ack|changed_nets|round|cells_|rerouted|antenna|router_violations|runtime)" \
+	  $(ECO3_LAYOUT)/txgb_eco.rpt | cut -c1-200
+
+# EQUIVALENCE
+# The ECO's netlist must be proved equal to the RTL with ECO 3's patch. A proof against release
+# 3.0's RTL differs in every point that the configuration copy reaches, so the cone comparison
+# (eco3-cones) bounds the change instead.
+ECO3_EQ_DIR := $(ECO3_DIR)/eqcheck
+
+.PHONY: eco3-equiv
+
+eco3-equiv: $(ECO3_EQ_DIR)/patched.pass
+
+$(ECO3_EQ_DIR)/patched.pass: $(ECO3_DIR)/eco/txgb_eco.v $(ECO3_SYNTH_DIR)/txgb.v tools/equiv.sh
+	rm -f $@
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
+	  EQ_NETLIST=$(ECO3_DIR)/eco/txgb_eco.v EQ_REMOVE=scan_out EQ_WORK=$(ECO3_EQ_DIR)/patched \
+	  EQ_STAGES=$(ECO3_SYNTH_DIR)/stages tools/equiv.sh $(ECO3_RTL)
+	touch $@
