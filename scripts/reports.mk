@@ -76,14 +76,15 @@ check-slvt:
 # report is redone when the layout, parasitics, constraints or scripts change, and a session
 # that ends without one fails. Absent inputs are left out of the prerequisites, so that the
 # session itself reports them as missing.
-STA_INPUTS = scripts/sta_corner.tcl constraints/txgb_func.sdc constraints/txgb_common.sdc \
+REPORT_SDC ?= constraints/txgb_func.sdc
+STA_INPUTS = scripts/sta_corner.tcl $(REPORT_SDC) constraints/txgb_func.sdc constraints/txgb_common.sdc \
   $(wildcard $(FINAL_DEF))
 
 define corner_report
 $(REPORT_DIR)/$(1)_$(2).txt: scripts/$(1).tcl $(STA_INPUTS) $(wildcard $(FINAL_SPEF_$(2)))
 	@mkdir -p $(REPORT_DIR)
 	@rm -f $$@
-	CHECK_CORNER=$(2) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF_$(2)) CHECK_REPORT=$$@ \
+	CHECK_CORNER=$(2) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF_$(2)) CHECK_REPORT=$$@ CHECK_SDC=$(REPORT_SDC) \
 	  timeout $(STA_SECONDS) $(OPENROAD) -no_splash -exit scripts/$(1).tcl > $(REPORT_DIR)/$(1)_$(2).log 2>&1 || true
 	@test -s $$@ || { tail -20 $(REPORT_DIR)/$(1)_$(2).log; echo "FAIL $(1) at $(2) wrote no report"; exit 1; }
 endef
