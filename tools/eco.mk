@@ -225,7 +225,8 @@ $(ECO3_SYNTH_DIR)/txgb.v: $(ECO3_SYNTH_DIR)/txgb.sha256
 	cat $(ECO3_SYNTH_DIR)/txgb_summary.txt
 
 ECO3_LAYOUT := $(ECO3_DIR)/eco
-ECO3_RESULTS := $(addprefix $(ECO3_LAYOUT)/,txgb_eco.odb txgb_eco.def txgb_eco.v txgb_eco_ss.spef txgb_eco_ff.spef txgb_eco_tt.spef)
+ECO3_RESULTS := $(addprefix $(ECO3_LAYOUT)/,txgb_eco.odb txgb_eco.def txgb_eco.v txgb_eco_ss.spef txgb_eco_ff.spef txgb_eco_tt.spef \
+  txgb_scan_chains.tsv)
 $(ECO3_RESULTS): LEVEL = txgb_sp
 $(ECO3_RESULTS): NETLIST = $(SP_SYNTH_DIR)/txgb.v
 $(ECO3_RESULTS): SDC = $(ECO3_SDC)
@@ -235,12 +236,12 @@ ECO3_FLOW_INPUTS := flow/setup.tcl flow/levels/txgb_sp.tcl $(sort $(wildcard flo
   $(sort $(wildcard constraints/*.sdc)) tools/layout.mk $(LAYOUT_HOOK_FILES) $(SP_SYNTH_DIR)/txgb.v
 
 $(ECO3_LAYOUT)/txgb_eco.sha256: $(ECO3_FLOW_INPUTS) $(ECO3_SDC) eco/txgb_eco3.tcl eco/txgb_eco_lib.tcl \
-    $(SP_DIR)/eco/txgb_eco.odb FORCE
+    $(SP_DIR)/eco/txgb_eco.odb $(SP_DIR)/place/txgb_scan_chains.tsv FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 
 $(ECO3_RESULTS) &: $(ECO3_LAYOUT)/txgb_eco.sha256
 	STAGE_START=$(SP_DIR) STAGE_OUT=$(ECO3_LAYOUT) $(call layout_step,eco/txgb_eco3.tcl,$(ECO3_LAYOUT)/eco.log)
-	grep -E "^(lane_stages|lane_reset|ring_ack|changed_nets|round|cells_|rerouted|antenna|router_violations|runtime)" \
+	grep -E "^(lane_registers|lane_reset|ring_ack|changed_nets|round|cells_|scan_chain|rerouted|antenna|router_violations|runtime)" \
 	  $(ECO3_LAYOUT)/txgb_eco.rpt | cut -c1-200
 
 # EQUIVALENCE
