@@ -82,7 +82,8 @@ eco3-cones: $(ECO3_DIR)/eco/txgb_eco.v $(ECO3_DIR)/synth/txgb.v $(SP_DIR)/eco/tx
 ECO3_REPORTS = $(MAKE) --no-print-directory BUILD=$(SP_DIR) LEVEL=txgb_sp NETLIST=$(SP_SYNTH_DIR)/txgb.v \
   REPORT_DIR=$(ECO3_DIR)/reports FINAL_NETLIST=$(ECO3_DIR)/eco/txgb_eco.v FINAL_DEF=$(ECO3_DIR)/eco/txgb_eco.def \
   FINAL_SPEF_SS=$(ECO3_DIR)/eco/txgb_eco_ss.spef FINAL_SPEF_FF=$(ECO3_DIR)/eco/txgb_eco_ff.spef \
-  REPORT_SDC=$(ECO3_SDC) SCAN_CHAINS=$(SP_DIR)/place/txgb_scan_chains.tsv SCAN_TEST_ENABLE=scan_en SCAN_EXTRA=eco/txgb_sp_scan_check.sv MACRO_MODELS=$(ECO3_SRC)/rtl/models \
+  REPORT_SDC=$(ECO3_SDC) SCAN_CHAINS=$(ECO3_DIR)/eco/txgb_scan_chains.tsv SCAN_TEST_ENABLE=scan_en \
+  SCAN_UNCHAINED='u_lane2_out.lane_data* u_ring.ack_sync_filled*' SCAN_EXTRA=eco/txgb_sp_scan_check.sv MACRO_MODELS=$(ECO3_SRC)/rtl/models \
   XPROP_BENCH=$(ECO3_SRC)/tb/txgb_xprop_tb.sv XPROP_GATED=1
 
 eco3-reports: eco3
@@ -103,7 +104,7 @@ eco3-own-checks: eco3
 
 # HAND-OFF VIEWS
 # The released hand-off targets, pointed at the ECO's layout and folders.
-ECO3_HANDOFF = $(MAKE) --no-print-directory BUILD=$(SP_DIR) LEVEL=txgb_sp NETLIST=$(SP_SYNTH_DIR)/txgb.v SDC=$(ECO3_SDC) \
+ECO3_HANDOFF = $(MAKE) --no-print-directory BUILD=$(SP_DIR) LEVEL=txgb_sp NETLIST=$(SP_SYNTH_DIR)/txgb.v HANDOFF_SDC_func=$(ECO3_SDC) \
   HANDOFF_DIR=$(ECO3_DIR)/handoff HANDOFF_LAYOUT_DIR=$(ECO3_DIR)/eco HANDOFF_GDS_SOURCE=$(ECO3_DIR)/gds/txgb.gds \
   MODEL_REPORT_DIR=$(ECO3_DIR)/reports
 

@@ -19,14 +19,15 @@ set out_dir $::env(STAGE_OUT)
 file mkdir $out_dir
 
 # CELLS OF THE CHANGE
-# Lane 2's pins are gated by its reset. Each lane bit is a fixed row piece at
-# the east edge: scan buffer, register and port inverter. The NOR2 that gates
-# the pin takes the inverter's sites and the sites that the smaller register
-# frees, so no other cell moves. Lanes 0 and 1 keep their output stages.
-set gated_lanes {lane2 64}
-set lane_register_master SDFHx2_ASAP7_75t_SL
-set lane_gate_master NOR2x2_ASAP7_75t_SL
-set reset_cluster 16                  ;# gate reset pins on one buffer
+# Lane 2's output registers take an asynchronous reset. Each lane bit is a
+# fixed row piece at the east edge: scan buffer, register and port inverter.
+# The register with the reset is narrower than the scan flop and takes its
+# origin, and a tie cell for its set input takes part of the freed sites, so
+# no other cell moves. Lanes 0 and 1 keep their output stages.
+set cleared_lanes {lane2 64}
+set lane_register_master DFFASRHQNx1_ASAP7_75t_SL
+set tie_master TIEHIx1_ASAP7_75t_R
+set reset_cluster 16                  ;# register reset pins on one buffer
 set reset_buffer_master BUFx4_ASAP7_75t_R
 set place_window 20000                ;# dbu around a new cell's target that its free sites may lie in
 
@@ -100,6 +101,13 @@ proc new_cell {master name} {
   return $inst
 }
 
+# Nets whose pins change are kept by name, since some of them go away later.
+proc mark_changed {args} {
+  foreach net $args {
+    lappend ::changed_names [$net getName]
+  }
+}
+
 proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
@@ -120,14 +128,17 @@ set test_mode_net [[$block findBTerm test_mode] getNet]
 
 # LANE OUTPUT STAGES
 # Each port is driven by an inverter from its register's QN, and the register
-# is the lane's output register of that bit, found by name.
-set lane_modules {lane2 {u_lane2_out 0}}
-set lane_groups {lane2 {lane2}}
-set changed_nets {}
+# is the lane's output register of that bit, found by name. The register's
+# scan buffer, its other load on QN, then takes the register's scan input, so
+# the chain passes the lane's bits by and keeps its order.
+set lane_modules {lane2 u_lane2_out}
+set changed_names {}
 set new_cells {}
-set gates [dict create]
-foreach {prefix bits} $gated_lanes {
-  lassign [dict get $lane_modules $prefix] module offset
+set registers [dict create]
+set removed_registers {}
+set bypassed {}
+foreach {prefix bits} $cleared_lanes {
+  set module [dict get $lane_modules $prefix]
   for {set bit 0} {$bit < $bits} {incr bit} {
     set port_net [[$block findBTerm "${prefix}_data\[$bit\]"] getNet]
     set inverter [[driver_of $port_net] getInst]
@@ -135,56 +146,113 @@ foreach {prefix bits} $gated_lanes {
       fail "${prefix}_data\[$bit\] is driven by [[$inverter getMaster] getName], not an inverter"
     }
     set data_net [pin_net $inverter A]
-    set register [[driver_of $data_net] getInst]
-    set register_name "$module.lane_data\[[expr {$bit + $offset}]\]\$_DFF_P_"
-    if {[$register getName] ne [escaped $register_name] || [[[driver_of $data_net] getMTerm] getName] ne "QN"} {
-      fail "${prefix}_data\[$bit\] is not driven from $register_name through its inverter"
+    set old_register [[driver_of $data_net] getInst]
+    set old_name "$module.lane_data\[$bit\]\$_DFF_P_"
+    if {[$old_register getName] ne [escaped $old_name] || [[[driver_of $data_net] getMTerm] getName] ne "QN"} {
+      fail "${prefix}_data\[$bit\] is not driven from $old_name through its inverter"
     }
-    set register_box [$register getBBox]
-    set inverter_box [$inverter getBBox]
-    if {[$register_box xMax] != [$inverter_box xMin] || [$register_box yMin] != [$inverter_box yMin]} {
-      fail "$register_name and its inverter are not side by side"
-    }
-    set orient [$inverter getOrient]
-    set status [$inverter getPlacementStatus]
-    set right_edge [$inverter_box xMax]
-
-    # The flow keeps the lane cells out of repair.
-    $register setDoNotTouch 0
-    $inverter setDoNotTouch 0
-    $data_net setDoNotTouch 0
-    $port_net setDoNotTouch 0
-    $register swapMaster [$db findMaster $lane_register_master]
-    set gate_x [expr {[$register_box xMin] + [[$register getMaster] getWidth]}]
-    odb::dbInst_destroy $inverter
-    set gate [new_cell $lane_gate_master "eco3_${prefix}_pin_gate_$bit"]
-    if {$gate_x + [[$gate getMaster] getWidth] != $right_edge} {
-      fail "the gate of ${prefix}_data\[$bit\] does not fill the freed sites"
-    }
-    connect_pins $gate [list B $data_net Y $port_net]
-    $gate setOrient $orient
-    $gate setLocation $gate_x [$register_box yMin]
-    $gate setPlacementStatus $status
-    $register setDoNotTouch 1
-    $data_net setDoNotTouch 1
-    $port_net setDoNotTouch 1
-    dict lappend gates $prefix $gate
-    lappend new_cells $gate
-    foreach iterm [$register getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        lappend changed_nets [$iterm getNet]
+    set scan_buffer ""
+    foreach iterm [$data_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $inverter} {
+        if {$scan_buffer ne "" || ![string match ${prefix}_scan_buffer_* [[$iterm getInst] getName]]} {
+          fail "$old_name drives [[$iterm getInst] getName] beside its inverter and scan buffer"
+        }
+        set scan_buffer [$iterm getInst]
       }
     }
-    lappend changed_nets $port_net
+    if {$scan_buffer eq ""} {
+      fail "$old_name has no scan buffer"
+    }
+    set box [$old_register getBBox]
+    if {[$box xMax] != [[$inverter getBBox] xMin]} {
+      fail "$old_name and its inverter are not side by side"
+    }
+    set x [$box xMin]
+    set y [$box yMin]
+    set orient [$old_register getOrient]
+    set status [$old_register getPlacementStatus]
+    set clock_net [pin_net $old_register CLK]
+    set next_net [pin_net $old_register D]
+    set scan_in_net [pin_net $old_register SI]
+    set scan_enable_net [pin_net $old_register SE]
+
+    # The flow keeps the lane cells and their nets out of repair, and they stay so.
+    set held_nets {}
+    foreach iterm [concat [$old_register getITerms] [$scan_buffer getITerms]] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend held_nets $net
+      }
+    }
+    $old_register setDoNotTouch 0
+    $scan_buffer setDoNotTouch 0
+    odb::dbInst_destroy $old_register
+    lappend removed_registers $old_name
+    set register [new_cell $lane_register_master [escaped "$module.lane_data\[$bit\]\$_DFF_PP0_"]]
+    set tie [new_cell $tie_master eco3_${prefix}_set_tie_$bit]
+    set tie_net [new_net eco3_${prefix}_set_$bit]
+    connect_pins $register [list CLK $clock_net D $next_net QN $data_net SETN $tie_net]
+    connect_pins $tie [list H $tie_net]
+    [$scan_buffer findITerm A] disconnect
+    [$scan_buffer findITerm A] connect $scan_in_net
+    foreach {inst at} [list $register $x $tie [expr {$x + [[$register getMaster] getWidth]}]] {
+      $inst setOrient $orient
+      $inst setLocation $at $y
+      $inst setPlacementStatus $status
+    }
+    if {[[$tie getBBox] xMax] > [[$inverter getBBox] xMin]} {
+      fail "the register and tie of ${prefix}_data\[$bit\] do not fit the scan flop's sites"
+    }
+    foreach net [lsort -unique $held_nets] {
+      $net setDoNotTouch 1
+    }
+    $scan_buffer setDoNotTouch 1
+    dict lappend registers $prefix $register
+    lappend new_cells $register $tie
+    lappend bypassed $scan_buffer
+    mark_changed $clock_net $next_net $data_net $scan_in_net $scan_enable_net $tie_net
   }
 }
-lappend report_lines "lane_stages [llength $new_cells] register $lane_register_master gate $lane_gate_master"
+lappend report_lines "lane_registers [llength $removed_registers] register $lane_register_master"
 
-# RESET OF THE LANE PINS
-# The gates take the lane's reset as the RTL has it: the synchronizer's second
-# stage, or the reset pin itself in test mode. The synchronizer's flop gives
-# only QN, so the second stage is inverted back, and an AOI22 makes the active
-# high reset.
+# The chain then passes lane 2's bits through their scan buffers alone, up to
+# 64 of them in a row, which func mode times as one path to scan_out. The
+# buffers are taken out, and each load of a buffer's output takes its input.
+set removed_buffers {}
+foreach scan_buffer $bypassed {
+  set in_net [pin_net $scan_buffer A]
+  set out_net [pin_net $scan_buffer Y]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength [$out_net getBTerms]]} {
+    fail "[$scan_buffer getName] drives a port"
+  }
+  foreach object [list $in_net $out_net $scan_buffer] {
+    $object setDoNotTouch 0
+  }
+  foreach iterm $loads {
+    [$iterm getInst] setDoNotTouch 0
+  }
+  lappend removed_buffers [$scan_buffer getName]
+  odb::dbInst_destroy $scan_buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbNet_destroy $out_net
+  mark_changed $in_net
+}
+lappend report_lines "scan_buffers_removed [llength $removed_buffers]"
+
+# RESET OF THE LANE REGISTERS
+# The registers take the lane's reset as the RTL has it: the synchronizer's
+# second stage, or the reset pin itself in test mode. The synchronizer's flop
+# gives only QN, so the second stage is inverted back before an AO22.
 proc reset_sources {domain} {
   set sync [find_inst "u_${domain}_reset_sync.second_q\$_DFF_PN0_"]
   return [list $sync [pin_net $sync QN] [pin_net $sync RESETN]]
@@ -196,7 +264,8 @@ proc place_near {inst target_x target_y} {
   place_in_runs $inst $target_x $target_y $runs eco3 0
 }
 
-foreach {domain prefixes} $lane_groups {
+foreach {prefix bits} $cleared_lanes {
+  set domain $prefix
   lassign [reset_sources $domain] sync sync_qn pin_net
   set sync_box [$sync getBBox]
   set sync_x [$sync_box xMin]
@@ -204,41 +273,39 @@ foreach {domain prefixes} $lane_groups {
 
   set test_mode_n [new_net eco3_${domain}_test_mode_n]
   set released [new_net eco3_${domain}_reset_released]
-  set reset [new_net eco3_${domain}_reset]
+  set reset_n [new_net eco3_${domain}_reset_n]
   set mode_inverter [new_cell INVx2_ASAP7_75t_R eco3_${domain}_test_mode_inverter]
   set stage_inverter [new_cell INVx2_ASAP7_75t_R eco3_${domain}_reset_stage_inverter]
-  set reset_gate [new_cell AOI22x1_ASAP7_75t_R eco3_${domain}_reset_gate]
+  set reset_gate [new_cell AO22x1_ASAP7_75t_R eco3_${domain}_reset_gate]
   connect_pins $mode_inverter [list A $test_mode_net Y $test_mode_n]
   connect_pins $stage_inverter [list A $sync_qn Y $released]
-  connect_pins $reset_gate [list A1 $test_mode_net A2 $pin_net B1 $test_mode_n B2 $released Y $reset]
-  lappend changed_nets $test_mode_net $sync_qn $pin_net $test_mode_n $released $reset
+  connect_pins $reset_gate [list A1 $test_mode_net A2 $pin_net B1 $test_mode_n B2 $released Y $reset_n]
+  mark_changed $test_mode_net $sync_qn $pin_net $test_mode_n $released $reset_n
 
-  # Clusters of gates in consecutive rows, each on a buffer west of its rows.
-  set domain_gates {}
-  foreach prefix $prefixes {
-    foreach gate [dict get $gates $prefix] {
-      lappend domain_gates [list [[$gate getBBox] yMin] $gate]
-    }
+  # Clusters of registers in consecutive rows, each on a buffer west of its rows.
+  set by_row {}
+  foreach register [dict get $registers $prefix] {
+    lappend by_row [list [[$register getBBox] yMin] $register]
   }
-  set domain_gates [lsort -integer -index 0 $domain_gates]
+  set by_row [lsort -integer -index 0 $by_row]
   set buffers {}
   set cluster_index 0
-  for {set first 0} {$first < [llength $domain_gates]} {incr first $reset_cluster} {
-    set cluster [lrange $domain_gates $first [expr {$first + $reset_cluster - 1}]]
-    set cluster_net [new_net eco3_${domain}_reset_$cluster_index]
+  for {set first 0} {$first < [llength $by_row]} {incr first $reset_cluster} {
+    set cluster [lrange $by_row $first [expr {$first + $reset_cluster - 1}]]
+    set cluster_net [new_net eco3_${domain}_reset_n_$cluster_index]
     set buffer [new_cell $reset_buffer_master eco3_${domain}_reset_buffer_$cluster_index]
-    connect_pins $buffer [list A $reset Y $cluster_net]
+    connect_pins $buffer [list A $reset_n Y $cluster_net]
     set y_sum 0
     set x_min ""
     foreach entry $cluster {
-      set gate [lindex $entry 1]
-      connect_pins $gate [list A $cluster_net]
+      set register [lindex $entry 1]
+      connect_pins $register [list RESETN $cluster_net]
       incr y_sum [lindex $entry 0]
-      set gate_register_x [[[[driver_of [pin_net $gate B]] getInst] getBBox] xMin]
-      set x_min [expr {$x_min eq "" ? $gate_register_x : min($x_min, $gate_register_x)}]
+      set register_x [[$register getBBox] xMin]
+      set x_min [expr {$x_min eq "" ? $register_x : min($x_min, $register_x)}]
     }
     lappend buffers [list $buffer [expr {$x_min - 2000}] [expr {$y_sum / [llength $cluster]}]]
-    lappend changed_nets $cluster_net
+    mark_changed $cluster_net
     incr cluster_index
   }
 
@@ -259,13 +326,12 @@ foreach {domain prefixes} $lane_groups {
     place_near $inst $logic_x $logic_y
     lappend new_cells $inst
   }
-  lappend report_lines [format "lane_reset %s sync %s gates %d buffers %d logic_at %.2f %.2f" $domain [$sync getName] \
-    [llength $domain_gates] [llength $buffers] [microns $logic_x] [microns $logic_y]]
+  lappend report_lines [format "lane_reset %s sync %s registers %d buffers %d logic_at %.2f %.2f" $domain \
+    [$sync getName] [llength $by_row] [llength $buffers] [microns $logic_x] [microns $logic_y]]
 }
-
-dict for {prefix lane_gates} $gates {
-  foreach gate $lane_gates {
-    $gate setDoNotTouch 1
+dict for {prefix lane_registers} $registers {
+  foreach register $lane_registers {
+    $register setDoNotTouch 1
   }
 }
 
@@ -325,7 +391,7 @@ foreach iterm $ack_loads {
   $iterm disconnect
   $iterm connect $ack_seen_n
 }
-lappend changed_nets $test_mode_net $ring_sync_qn $ring_pin_net $ring_clock $ack_sync_n $ring_test_mode_n \
+mark_changed $test_mode_net $ring_sync_qn $ring_pin_net $ring_clock $ack_sync_n $ring_test_mode_n \
   $ring_released $ring_reset_n $filled_0_n $filled_0 $filled_1_n $filled_1 $ack_seen_n
 
 lassign [centre_of $ack_sync] ack_x ack_y
@@ -353,9 +419,17 @@ foreach inst $new_cells {
   lassign [centre_of $inst] x y
   lappend report_lines [format "placed %s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] $x $y]
 }
+# The sites left between each lane 2 tie cell and its inverter take fillers.
+filler_placement $fill_cells
 global_connect
 check_placement
-set changed_nets [lsort -unique $changed_nets]
+set changed_nets {}
+foreach name [lsort -unique $changed_names] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend changed_nets $net
+  }
+}
 lappend report_lines "changed_nets [llength $changed_nets]"
 
 # ROUTING
@@ -375,28 +449,9 @@ proc reroute {nets drc_report} {
 reroute $changed_nets $out_dir/txgb_eco_route_drc.rpt
 
 # LANE BALANCE
-# The gate and the smaller register delay lane 2's data, so its forwarded clock
-# chain and the flavours of its registers and gates are chosen again on the
-# extracted wires, as in the flow's last stage. The gate's data input is B.
-proc lane_data_cells {prefix bits} {
-  set block [ord::get_db_block]
-  set cells {}
-  for {set bit 0} {$bit < $bits} {incr bit} {
-    set gate [[[[$block findBTerm "${prefix}_data\[$bit\]"] getNet] getFirstOutput] getInst]
-    lappend cells $gate [[[[$gate findITerm B] getNet] getFirstOutput] getInst]
-  }
-  return $cells
-}
-
-proc set_lane_flavours {cells masters pair} {
-  set db [ord::get_db]
-  lassign $pair register_flavour gate_flavour
-  foreach inst $cells master $masters {
-    set flavour [expr {[string match SDF* $master] ? $register_flavour : $gate_flavour}]
-    $inst swapMaster [$db findMaster [flavour_of $master $flavour]]
-  }
-}
-
+# The register with the reset is slower than the scan flop, so lane 2's
+# forwarded clock chain and the flavours of its registers and inverters are
+# chosen again on the extracted wires, as in the flow's last stage.
 # A chain cell may take any delay cell that fits the free sites of its row up
 # to the next cell that is not a filler, so that no other cell moves.
 proc slot_choices {inst choices} {
@@ -437,7 +492,7 @@ proc lane_chain_candidates {prefix choices} {
 
 load_timing_modes
 set chain_choices [dict create]
-foreach {prefix bits} $gated_lanes {
+foreach {prefix bits} $cleared_lanes {
   dict set chain_choices $prefix [lane_chain_candidates $prefix $lane_delay_choices]
   lappend report_lines "chain_choices $prefix [llength [dict get $chain_choices $prefix]]"
 }
@@ -449,7 +504,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   set before [placement_state]
   set balanced 0
-  foreach {prefix bits} $gated_lanes clock {fwd2} {
+  foreach {prefix bits} $cleared_lanes clock {fwd2} {
     set least ""
     dict for {scene slacks} [lane_window_slacks $clock $func_scenes] {
       lassign $slacks setup hold
@@ -529,9 +584,15 @@ lappend report_lines "antenna_repairs $antenna_rounds"
 global_connect
 
 # CHANGES
-# Every cell that was there before stands where it stood. Only the lane
-# registers and the forwarded clock chains may have another master, the port
-# inverters alone are gone, and fillers under new cells.
+# Every cell that was there before stands where it stood. Only lane 2's output
+# registers and their scan buffers are gone, its port inverters and forwarded
+# clock chain may have another master, and fillers may go under new cells.
+set lane_inverter_names {}
+foreach {prefix bits} $cleared_lanes {
+  for {set bit 0} {$bit < $bits} {incr bit} {
+    lappend lane_inverter_names [[[[[$block findBTerm "${prefix}_data\[$bit\]"] getNet] getFirstOutput] getInst] getName]
+  }
+}
 set cells_after [placement_state]
 set resized 0
 set removed 0
@@ -541,7 +602,7 @@ dict for {name state} $cells_before {
     continue
   }
   if {![dict exists $cells_after $name]} {
-    if {![string match INVx* $master]} {
+    if {$name ni [lmap register $removed_registers {escaped $register}] && $name ni $removed_buffers} {
       fail "cell $name was removed"
     }
     incr removed
@@ -552,18 +613,57 @@ dict for {name state} $cells_before {
     fail "cell $name moved from $location to $new_location"
   }
   if {$new_master ne $master} {
-    if {![string match {u_lane2_out.lane_data*} $name] && ![string match {lane2_fwd_delay_*} $name]} {
+    if {$name ni $lane_inverter_names && ![string match {lane2_fwd_delay_*} $name]} {
       fail "cell $name changed from $master to $new_master"
     }
     incr resized
   }
 }
-if {$removed != [llength [dict get $gates lane2]]} {
-  fail "$removed inverters were removed, not one for each lane pin"
-}
 set rerouted [rerouted_nets $wires_before]
 lappend report_lines "cells_removed $removed cells_resized $resized cells_added [llength $new_cells]"
 lappend report_lines "rerouted_nets [llength $rerouted]"
+
+# SCAN CHAINS
+# Release 3.0's chain list without lane 2's output registers. Each register
+# that left a chain took one inversion with it, so every later flop of that
+# chain sees its bit the other way round.
+set chain_in [open $::env(STAGE_START)/place/txgb_scan_chains.tsv]
+set chain_rows [split [string trim [read $chain_in]] \n]
+close $chain_in
+set header [lindex $chain_rows 0]
+if {$header ne [join {chain clock scan_in scan_out length position instance inverted} \t]} {
+  fail "release 3.0's chain list has the header $header"
+}
+set kept [dict create]
+set passed_by [dict create]
+set dropped 0
+foreach row [lrange $chain_rows 1 end] {
+  lassign [split $row \t] chain clock scan_in scan_out length position instance inverted
+  if {$instance in $removed_registers} {
+    dict incr passed_by $chain
+    incr dropped
+    continue
+  }
+  set flips [expr {[dict exists $passed_by $chain] ? [dict get $passed_by $chain] : 0}]
+  dict lappend kept $chain [list $clock $scan_in $scan_out $instance [expr {($inverted + $flips) % 2}]]
+}
+if {$dropped != [llength $removed_registers]} {
+  fail "$dropped of [llength $removed_registers] removed registers were in the chain list"
+}
+set chain_out [open $out_dir/txgb_scan_chains.tsv w]
+puts $chain_out $header
+dict for {chain rows} $kept {
+  set position 0
+  foreach row $rows {
+    lassign $row clock scan_in scan_out instance inverted
+    puts $chain_out [join [list $chain $clock $scan_in $scan_out [llength $rows] $position $instance $inverted] \t]
+    incr position
+  }
+}
+close $chain_out
+dict for {chain count} $passed_by {
+  lappend report_lines "scan_chain $chain registers_left $count length [llength [dict get $kept $chain]]"
+}
 
 # RESULTS
 # The database and DEF are written before extraction, as in the flow.

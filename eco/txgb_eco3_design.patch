@@ -1,50 +1,32 @@
 --- a/rtl/txgb.sv
 +++ b/rtl/txgb.sv
-@@ -327,9 +327,13 @@
+@@ -327,9 +327,12 @@
    logic lane01_underrun_toggle;
    logic lane2_underrun_toggle;
  
-+  // Lanes 0 and 1 drive their pins from the registers alone, since a gate on the way would take
-+  // the few picoseconds left in their pin windows. They drive zeros from the first lane01_clk
-+  // edge of their reset.
++  // Lanes 0 and 1 keep synchronous resets and scan flops at their pins, whose windows have no
++  // room for a slower register. They drive zeros from the first lane01_clk edge of their reset.
    txgb_lane_out #(
 -    .WIDTH (WIDE_WORD_BITS),
 -    .LANES (2)
-+    .WIDTH            (WIDE_WORD_BITS),
-+    .LANES            (2),
-+    .RESET_GATES_PINS (1'b0)
++    .WIDTH       (WIDE_WORD_BITS),
++    .LANES       (2),
++    .ASYNC_RESET (1'b0)
    ) u_lane01_out (
      .clk             (lane01_clk),
      .rst_n           (lane01_reset_n),
-@@ -338,15 +342,16 @@
-     .fifo_clear      (lane01_clear),
-     .fifo_word       ({fifo1_rd_word, fifo0_rd_word}),
-     .fifo_written    ({fifo1_rd_written, fifo0_rd_written}),
--    .lane_data       ({lane1_data, lane0_data}),
-+    .pin_data        ({lane1_data, lane0_data}),
-     .fwd_clk         ({lane1_fwd_clk, lane0_fwd_clk}),
-     .stopped         (lane01_stopped),
-     .underrun_toggle (lane01_underrun_toggle)
+@@ -345,8 +348,9 @@
    );
  
    txgb_lane_out #(
 -    .WIDTH (NARROW_WORD_BITS),
 -    .LANES (1)
-+    .WIDTH            (NARROW_WORD_BITS),
-+    .LANES            (1),
-+    .RESET_GATES_PINS (1'b1)
++    .WIDTH       (NARROW_WORD_BITS),
++    .LANES       (1),
++    .ASYNC_RESET (1'b1)
    ) u_lane2_out (
      .clk             (lane2_clk),
      .rst_n           (lane2_reset_n),
-@@ -355,7 +360,7 @@
-     .fifo_clear      (lane2_clear),
-     .fifo_word       (fifo2_rd_word),
-     .fifo_written    (fifo2_rd_written),
--    .lane_data       (lane2_data),
-+    .pin_data        (lane2_data),
-     .fwd_clk         (lane2_fwd_clk),
-     .stopped         (lane2_stopped),
-     .underrun_toggle (lane2_underrun_toggle)
 --- a/rtl/txgb_lane_out.sv
 +++ b/rtl/txgb_lane_out.sv
 @@ -1,7 +1,8 @@
@@ -53,44 +35,40 @@
    parameter int WIDTH = 80,
 -  parameter int LANES = 2
 +  parameter int LANES = 2,
-+  parameter bit RESET_GATES_PINS = 1'b0
++  parameter bit ASYNC_RESET = 1'b0
  ) (
    input  logic                   clk,
    input  logic                   rst_n,
-@@ -10,7 +11,7 @@
-   output logic                   fifo_clear,
-   input  logic [LANES*WIDTH-1:0] fifo_word,
-   input  logic [LANES-1:0]       fifo_written,
--  output logic [LANES*WIDTH-1:0] lane_data,
-+  output logic [LANES*WIDTH-1:0] pin_data,
-   output logic [LANES-1:0]       fwd_clk,
-   output logic                   stopped,
-   output logic                   underrun_toggle
-@@ -61,6 +62,8 @@
+@@ -61,11 +62,24 @@
    end
  
    // OUTPUT REGISTERS
-+  logic [LANES*WIDTH-1:0] lane_data;
-+
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       lane_data <= '0;
-@@ -69,6 +72,15 @@
+-  always_ff @(posedge clk) begin
+-    if (!rst_n) begin
+-      lane_data <= '0;
+-    end else begin
+-      lane_data <= drive ? fifo_word : '0;
++  // A lane whose clock may stand in reset clears its output registers when the reset is
++  // asserted, because a synchronous reset waits for a clock edge. No scan flop has an
++  // asynchronous reset, so those registers stay out of the scan chains.
++  if (ASYNC_RESET) begin : g_async_reset
++    always_ff @(posedge clk or negedge rst_n) begin
++      if (!rst_n) begin
++        lane_data <= '0;
++      end else begin
++        lane_data <= drive ? fifo_word : '0;
++      end
++    end
++  end else begin : g_sync_reset
++    always_ff @(posedge clk) begin
++      if (!rst_n) begin
++        lane_data <= '0;
++      end else begin
++        lane_data <= drive ? fifo_word : '0;
++      end
      end
    end
  
-+  // The registers clear only on a clock edge. A lane whose clock may stand in reset gates its
-+  // pins with the reset, so that they are zero while it is asserted, and its release meets
-+  // registers already cleared.
-+  if (RESET_GATES_PINS) begin : g_reset_gate
-+    assign pin_data = lane_data & {(LANES*WIDTH){rst_n}};
-+  end else begin : g_register_pins
-+    assign pin_data = lane_data;
-+  end
-+
-   // FORWARDED CLOCKS
-   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-     txgb_clock_driver u_fwd_clock_driver (
 --- a/rtl/txgb_ring.sv
 +++ b/rtl/txgb_ring.sv
 @@ -67,11 +67,20 @@

@@ -14,35 +14,6 @@ set lanes {
   2 lane2_clk  fwd2 64
 }
 
-# A lane whose pins are gated by its reset has a gate at each pin in place of the inverter. The
-# reset input carries no data, and the constraints take it out of the window, so its arc is left
-# out here too. The data input is the one that the output register drives.
-# Cells that drive a net; the port's own pin is no cell.
-proc cell_drivers {net} {
-  set cells {}
-  foreach pin [get_pins -of_objects $net -filter "direction == output"] {
-    if {[string first / [get_full_name $pin]] >= 0} {
-      lappend cells [get_cells -of_objects $pin]
-    }
-  }
-  return $cells
-}
-
-set gated_inputs 0
-foreach {lane source clock bits} $lanes {
-  for {set bit 0} {$bit < $bits} {incr bit} {
-    set driver [lindex [cell_drivers [get_nets "lane${lane}_data\[$bit\]"]] 0]
-    set output [get_property [get_pins -of_objects $driver -filter "direction == output"] lib_pin_name]
-    foreach input [get_pins -of_objects $driver -filter "direction == input"] {
-      set source [lindex [cell_drivers [get_nets -of_objects $input]] 0]
-      if {$source eq "" || [get_property [get_pins -of_objects $source -filter "direction == output"] lib_pin_name] ne "QN"} {
-        set_disable_timing -from [get_property $input lib_pin_name] -to $output $driver
-        incr gated_inputs
-      }
-    }
-  }
-}
-
 set lines [list [format "%-5s %-20s %-20s %-20s %-7s" lane "clock early:late" "data earliest:latest" \
   "offset min:max" "worst bit"]]
 set bit_lines [list [format "%-16s %10s %10s %10s %10s" pin "early (ps)" "late (ps)" "offset e" "offset l"]]
@@ -134,9 +105,6 @@ set bits_file "[file rootname $report_file]_bits.txt"
 set channel [open $bits_file w]
 puts $channel [join $bit_lines "\n"]
 close $channel
-if {$gated_inputs} {
-  lappend lines "reset inputs of pin gates left out: $gated_inputs"
-}
 lappend lines "" [format "limits: data within +-%.0f ps of the forwarded clock, lanes 0 and 1 within %.0f ps" \
   $window $pair_limit] "offsets: data minus clock, early against early and late against late" \
   "every bit: $bits_file" "layout: $def_file" "parasitics: $spef_file"

@@ -1,5 +1,6 @@
 import argparse
 import csv
+import fnmatch
 import os
 import re
 import sys
@@ -167,15 +168,17 @@ def prepare(args):
 
     # FLOPS OUTSIDE THE CHAINS
     # Only the reset synchronizers' stages, which have an asynchronous reset and so no scan
-    # twin, and the spare flops of the kit (spare_*), which have no scan input, may stay out of
-    # every chain. Both are counted in the report, and any other flop fails.
+    # twin, the spare flops of the kit (spare_*), which have no scan input, and the flops that
+    # the level names with --unchained may stay out of every chain. All are counted in the
+    # report, and any other flop fails.
     chained = {name for entry in chains.values() for name, _ in entry["flops"]}
     outside = sorted(name for name, (cell, _) in instances.items()
                      if re.match(r"S?DFF|SDF", cell) and name not in chained)
-    others = [name for name in outside if not name.startswith("spare_") and not re.match(r"u_\w+_reset_sync\.", name)]
+    others = [name for name in outside if not name.startswith("spare_") and not re.match(r"u_\w+_reset_sync\.", name)
+              and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.unchained)]
     if others:
-        fail(f"{len(others)} flops are in no chain and are neither spares nor reset synchronizer stages, "
-             f"such as {others[0]}")
+        fail(f"{len(others)} flops are in no chain and are neither spares, reset synchronizer stages nor named "
+             f"as unchained, such as {others[0]}")
     (work / "outside.txt").write_text("".join(f"{name}\n" for name in outside))
 
     # CLOCK GATES
@@ -311,6 +314,7 @@ def main():
     step.add_argument("--work", required=True)
     step.add_argument("--models", default="rtl/models", help="folder of the macros' simulation models")
     step.add_argument("--extra", action="append", default=[], help="a check bound into the scan bench")
+    step.add_argument("--unchained", action="append", default=[], help="flops that may stay out of the chains")
     step = steps.add_parser("judge")
     step.add_argument("--log", required=True)
     step.add_argument("--netlist", required=True)
