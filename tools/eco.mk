@@ -209,7 +209,7 @@ $(SP_EQ_DIR)/placed.pass: $(SP_DIR)/place/txgb_placed.v $(SP_SYNTH_DIR)/txgb.v t
 
 # ECO 3 TOOL STEPS
 # Synthesis of the sources with release 3.0's patches and ECO 3's, for the proof, and the
-# base-layer stage on release 3.0's routed database with the ECO's own constraints.
+# base-layer stage on release 3.0's routed database.
 ECO3_SYNTH_DIR := $(ECO3_DIR)/synth
 
 $(ECO3_SYNTH_DIR)/txgb.sha256: $(ECO3_RTL) $(TXGB_SDC) tools/synth.tcl tools/tools.mk FORCE
@@ -229,13 +229,12 @@ ECO3_RESULTS := $(addprefix $(ECO3_LAYOUT)/,txgb_eco.odb txgb_eco.def txgb_eco.v
   txgb_scan_chains.tsv)
 $(ECO3_RESULTS): LEVEL = txgb_sp
 $(ECO3_RESULTS): NETLIST = $(SP_SYNTH_DIR)/txgb.v
-$(ECO3_RESULTS): SDC = $(ECO3_SDC)
 
 # The stage reads release 3.0's level settings and netlist, whatever the calling make gives.
 ECO3_FLOW_INPUTS := flow/setup.tcl flow/levels/txgb_sp.tcl $(sort $(wildcard flow/lib/*.tcl)) \
   $(sort $(wildcard constraints/*.sdc)) tools/layout.mk $(LAYOUT_HOOK_FILES) $(SP_SYNTH_DIR)/txgb.v
 
-$(ECO3_LAYOUT)/txgb_eco.sha256: $(ECO3_FLOW_INPUTS) $(ECO3_SDC) eco/txgb_eco3.tcl eco/txgb_eco_lib.tcl \
+$(ECO3_LAYOUT)/txgb_eco.sha256: $(ECO3_FLOW_INPUTS) eco/txgb_eco3.tcl eco/txgb_eco_lib.tcl \
     $(SP_DIR)/eco/txgb_eco.odb $(SP_DIR)/place/txgb_scan_chains.tsv FORCE
 	$(call content_stamp,$(LAYOUT_VERSION))
 

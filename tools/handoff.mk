@@ -100,18 +100,11 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_RUN_DIR)/inputs.sha256 flow/handoff.tcl flo
 
 # CONSTRAINTS
 # Each mode is read on the layout at every corner, so that each port budget takes the register
-# nearest the mean arrival at all of them, and written out with its reference pins. A level with
-# constraints of its own names them in HANDOFF_SDC_func or HANDOFF_SDC_shift.
-HANDOFF_SDC_func ?= constraints/txgb_func.sdc
-HANDOFF_SDC_shift ?= constraints/txgb_shift.sdc
-
-define handoff_sdc_rule
-$(HANDOFF_DIR)/txgb_$(1).sdc: $(HANDOFF_SDC_$(1)) constraints/txgb_$(1).sdc constraints/txgb_common.sdc flow/handoff_sdc.tcl \
-    flow/handoff_load.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/txgb_$(corner).spef)
-	$$(call handoff_step,HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SDC=$$< HANDOFF_SDC_OUT=$$@ \
-	  $$(HANDOFF_LAYOUT) flow/handoff_sdc.tcl,$(HANDOFF_RUN_DIR)/sdc_$(1).log)
-endef
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
+# nearest the mean arrival at all of them, and written out with its reference pins.
+$(HANDOFF_DIR)/txgb_%.sdc: constraints/txgb_%.sdc constraints/txgb_common.sdc flow/handoff_sdc.tcl flow/handoff_load.tcl \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/txgb_$(corner).spef)
+	$(call handoff_step,HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@ \
+	  $(HANDOFF_LAYOUT) flow/handoff_sdc.tcl,$(HANDOFF_RUN_DIR)/sdc_$*.log)
 
 # Each written file is read alone, in a fresh session of the open timer on the final netlist.
 $(HANDOFF_RUN_DIR)/readback_%.txt: $(HANDOFF_DIR)/txgb_%.sdc $(HANDOFF_DIR)/txgb.v flow/handoff_readback.tcl
@@ -124,16 +117,13 @@ $(HANDOFF_RUN_DIR)/readback_%.txt: $(HANDOFF_DIR)/txgb_%.sdc $(HANDOFF_DIR)/txgb
 
 # TIMING MODELS
 # Written from a copy of the func constraints without the port drivers and loads, which the
-# top sets for itself, and one corner a session. The copy keeps the files' folders, so that
-# one that sources another finds it.
-HANDOFF_MODEL_DIR := $(HANDOFF_RUN_DIR)/model_constraints
-HANDOFF_MODEL_SDC := $(HANDOFF_MODEL_DIR)/$(HANDOFF_SDC_func)
+# top sets for itself, and one corner a session.
+HANDOFF_MODEL_SDC := $(HANDOFF_RUN_DIR)/model_constraints/txgb_func.sdc
 
-$(HANDOFF_MODEL_SDC): $(sort $(HANDOFF_SDC_func) constraints/txgb_func.sdc constraints/txgb_common.sdc)
-	rm -rf $(HANDOFF_MODEL_DIR)
-	for file in $^; do mkdir -p $(HANDOFF_MODEL_DIR)/$$(dirname $$file); \
-	  sed -e '/^set_driving_cell /d' -e '/^set_load /d' $$file > $(HANDOFF_MODEL_DIR)/$$file; done
-	! grep -rE '^(set_driving_cell|set_load) ' $(HANDOFF_MODEL_DIR)
+$(HANDOFF_MODEL_SDC): constraints/txgb_func.sdc constraints/txgb_common.sdc
+	@mkdir -p $(@D)
+	for file in $^; do sed -e '/^set_driving_cell /d' -e '/^set_load /d' $$file > $(@D)/$$(basename $$file); done
+	! grep -E '^(set_driving_cell|set_load) ' $(@D)/*.sdc
 
 $(HANDOFF_DIR)/txgb_func_%.lib $(HANDOFF_DIR)/txgb_func_%_notes.txt: $(HANDOFF_MODEL_SDC) flow/handoff_model.tcl \
     flow/handoff_load.tcl $(HANDOFF_DIR)/txgb_%.spef
@@ -161,7 +151,7 @@ check-model:
 	@for corner in SS FF; do \
 	  case $$corner in SS) model=$(MODEL_SS) spef=$(MODEL_SPEF_SS);; FF) model=$(MODEL_FF) spef=$(MODEL_SPEF_FF);; esac; \
 	  report=$(MODEL_REPORT_DIR)/model_$$corner.txt; flat=$(MODEL_REPORT_DIR)/model_$${corner}_flat.txt; \
-	  CHECK_ROLE=flat CHECK_CORNER=$$corner CHECK_DEF=$(MODEL_DEF) CHECK_SPEF=$$spef CHECK_REPORT=$$flat CHECK_SDC=$(HANDOFF_SDC_func) \
+	  CHECK_ROLE=flat CHECK_CORNER=$$corner CHECK_DEF=$(MODEL_DEF) CHECK_SPEF=$$spef CHECK_REPORT=$$flat \
 	    timeout $(MODEL_SECONDS) $(OPENROAD) -threads $(HANDOFF_THREADS) -no_splash -exit scripts/compare_model.tcl \
 	    > $${flat%.txt}.log 2>&1; \
 	  CHECK_ROLE=model CHECK_CORNER=$$corner CHECK_MODEL=$$model CHECK_FLAT=$$flat CHECK_REPORT=$$report \
