@@ -6,9 +6,6 @@ ECO3_SRC := $(ECO3_DIR)/src
 ECO3_PATCHES := $(SP_PATCHES) eco/txgb_eco3_design.patch $(wildcard eco/txgb_eco3_bench.patch)
 ECO3_RTL := $(ECO3_SRC)/rtl/txgb_pkg.sv $(addprefix $(ECO3_SRC)/,$(filter-out rtl/txgb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
-ECO3_SDC := eco/txgb_eco3_func.sdc
-LAYOUT_OPTION_FILES += $(ECO3_SDC)
-
 .PHONY: eco3-src eco3-model eco3-function eco3 eco3-cones eco3-reports signoff-eco3 eco3-own-checks handoff-eco3 \
   check-model-eco3 check-views-eco3
 
@@ -82,7 +79,7 @@ eco3-cones: $(ECO3_DIR)/eco/txgb_eco.v $(ECO3_DIR)/synth/txgb.v $(SP_DIR)/eco/tx
 ECO3_REPORTS = $(MAKE) --no-print-directory BUILD=$(SP_DIR) LEVEL=txgb_sp NETLIST=$(SP_SYNTH_DIR)/txgb.v \
   REPORT_DIR=$(ECO3_DIR)/reports FINAL_NETLIST=$(ECO3_DIR)/eco/txgb_eco.v FINAL_DEF=$(ECO3_DIR)/eco/txgb_eco.def \
   FINAL_SPEF_SS=$(ECO3_DIR)/eco/txgb_eco_ss.spef FINAL_SPEF_FF=$(ECO3_DIR)/eco/txgb_eco_ff.spef \
-  REPORT_SDC=$(ECO3_SDC) SCAN_CHAINS=$(ECO3_DIR)/eco/txgb_scan_chains.tsv SCAN_TEST_ENABLE=scan_en \
+  SCAN_CHAINS=$(ECO3_DIR)/eco/txgb_scan_chains.tsv SCAN_TEST_ENABLE=scan_en \
   SCAN_UNCHAINED='u_lane2_out.lane_data* u_ring.ack_sync_filled*' SCAN_EXTRA=eco/txgb_sp_scan_check.sv MACRO_MODELS=$(ECO3_SRC)/rtl/models \
   XPROP_BENCH=$(ECO3_SRC)/tb/txgb_xprop_tb.sv XPROP_GATED=1
 
@@ -104,7 +101,7 @@ eco3-own-checks: eco3
 
 # HAND-OFF VIEWS
 # The released hand-off targets, pointed at the ECO's layout and folders.
-ECO3_HANDOFF = $(MAKE) --no-print-directory BUILD=$(SP_DIR) LEVEL=txgb_sp NETLIST=$(SP_SYNTH_DIR)/txgb.v HANDOFF_SDC_func=$(ECO3_SDC) \
+ECO3_HANDOFF = $(MAKE) --no-print-directory BUILD=$(SP_DIR) LEVEL=txgb_sp NETLIST=$(SP_SYNTH_DIR)/txgb.v \
   HANDOFF_DIR=$(ECO3_DIR)/handoff HANDOFF_LAYOUT_DIR=$(ECO3_DIR)/eco HANDOFF_GDS_SOURCE=$(ECO3_DIR)/gds/txgb.gds \
   MODEL_REPORT_DIR=$(ECO3_DIR)/reports
 

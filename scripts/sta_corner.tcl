@@ -1,11 +1,11 @@
 # INPUTS
-# The make rule gives CHECK_CORNER (SS or FF), CHECK_DEF, CHECK_SPEF and CHECK_REPORT, and may
-# give CHECK_SDC for a level with constraints of its own. The sourcing script sets report_title.
+# The make rule gives CHECK_CORNER (SS or FF), CHECK_DEF, CHECK_SPEF and CHECK_REPORT, and the
+# sourcing script sets report_title.
 set corner $::env(CHECK_CORNER)
 set def_file $::env(CHECK_DEF)
 set spef_file $::env(CHECK_SPEF)
 set report_file $::env(CHECK_REPORT)
-set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/txgb_func.sdc"}]
+set sdc_file constraints/txgb_func.sdc
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 # Writes the report and ends the session, with status 1 unless every item passed.
