@@ -81,11 +81,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=cases",
-      "+test=workload +then=lane2_stop",
+      "+test=workload",
       "+test=two_lane +then=drift",
       "+test=credit +then=saturate",
       "+test=latency",
-      "+test=latency +seed=2",
+      "+test=latency +seed=2 +then=lane2_stop",
       "+test=stop +then=resets",
       "+test=fill +then=modes",
       "+test=ppm",

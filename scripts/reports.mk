@@ -22,9 +22,11 @@ XPROP_SUBSTITUTE ?=
 # The port on every clock gate's test enable: test_mode up to release 2.0, scan_en from 2.1.
 SCAN_TEST_ENABLE ?= test_mode
 
-# The macros' simulation models, and further checks bound into the scan shift run.
+# The macros' simulation models, further checks bound into the scan shift run, and flops that a
+# level leaves out of its chains beside the reset synchronizers and spares.
 MACRO_MODELS ?= rtl/models
 SCAN_EXTRA ?=
+SCAN_UNCHAINED ?=
 
 REPORT_CHECKS := check-scan check-xprop check-slvt check-clocks check-gates check-lane-skew check-latency
 .PHONY: reports $(REPORT_CHECKS)
@@ -53,19 +55,38 @@ endef
 check-scan:
 	@rm -f $(REPORT_DIR)/scan.txt $(REPORT_DIR)/scan/scan.log* $(REPORT_DIR)/scan/outside.txt
 	python3 scripts/scan_check.py prepare --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
-	  --work $(REPORT_DIR)/scan --report $(REPORT_DIR)/scan.txt --models $(MACRO_MODELS) $(addprefix --extra ,$(SCAN_EXTRA))
+	  --work $(REPORT_DIR)/scan --report $(REPORT_DIR)/scan.txt --models $(MACRO_MODELS) $(addprefix --extra ,$(SCAN_EXTRA)) \
+	  $(foreach pattern,$(SCAN_UNCHAINED),--unchained '$(pattern)')
 	$(call four_state_run,txgb_scan_tb,$(REPORT_DIR)/scan/scan.f,$(REPORT_DIR)/scan/scan.log)
 	python3 scripts/scan_check.py judge --log $(REPORT_DIR)/scan/scan.log --netlist $(SCAN_NETLIST) \
 	  --work $(REPORT_DIR)/scan --report $(REPORT_DIR)/scan.txt --test-enable $(SCAN_TEST_ENABLE) \
 	  $(if $(SCAN_EXTRA),--macro-check)
 
 # FOUR-STATE RESET
+# A level whose lane 2 pins are zero with lane2_clk gated in reset sets XPROP_GATED, which adds a
+# run of its bench with +lane2_gated, judged on its own and joined under one verdict.
+XPROP_BENCH ?= tb/txgb_xprop_tb.sv
+XPROP_GATED ?=
+
 check-xprop:
-	@rm -f $(REPORT_DIR)/xprop.txt $(REPORT_DIR)/xprop/xprop.log*
+	@rm -f $(REPORT_DIR)/xprop.txt $(REPORT_DIR)/xprop_running.txt $(REPORT_DIR)/xprop_gated.txt $(REPORT_DIR)/xprop/xprop*.log*
 	python3 scripts/xprop_check.py prepare --work $(REPORT_DIR)/xprop --report $(REPORT_DIR)/xprop.txt \
-	  --models $(MACRO_MODELS) $(if $(XPROP_SUBSTITUTE),--substitute $(XPROP_SUBSTITUTE))
+	  --models $(MACRO_MODELS) --bench $(XPROP_BENCH) $(if $(XPROP_SUBSTITUTE),--substitute $(XPROP_SUBSTITUTE))
 	$(call four_state_run,txgb_xprop_tb,$(REPORT_DIR)/xprop/xprop.f,$(REPORT_DIR)/xprop/xprop.log)
+ifeq ($(XPROP_GATED),)
 	python3 scripts/xprop_check.py judge --log $(REPORT_DIR)/xprop/xprop.log --report $(REPORT_DIR)/xprop.txt
+else
+	$(call four_state_run,txgb_xprop_tb,$(REPORT_DIR)/xprop/xprop.f,$(REPORT_DIR)/xprop/xprop_gated.log,+lane2_gated)
+	@status=0; \
+	python3 scripts/xprop_check.py judge --log $(REPORT_DIR)/xprop/xprop.log --report $(REPORT_DIR)/xprop_running.txt \
+	  > /dev/null || status=1; \
+	python3 scripts/xprop_check.py judge --gated --log $(REPORT_DIR)/xprop/xprop_gated.log \
+	  --report $(REPORT_DIR)/xprop_gated.txt > /dev/null || status=1; \
+	cat $(REPORT_DIR)/xprop_running.txt $(REPORT_DIR)/xprop_gated.txt > $(REPORT_DIR)/xprop.txt; \
+	if [ $$status -eq 0 ]; then echo PASS >> $(REPORT_DIR)/xprop.txt; else echo FAIL >> $(REPORT_DIR)/xprop.txt; fi; \
+	cat $(REPORT_DIR)/xprop.txt; \
+	exit $$status
+endif
 
 # SLVT SHARE
 check-slvt:
@@ -76,15 +97,14 @@ check-slvt:
 # report is redone when the layout, parasitics, constraints or scripts change, and a session
 # that ends without one fails. Absent inputs are left out of the prerequisites, so that the
 # session itself reports them as missing.
-REPORT_SDC ?= constraints/txgb_func.sdc
-STA_INPUTS = scripts/sta_corner.tcl $(REPORT_SDC) constraints/txgb_func.sdc constraints/txgb_common.sdc \
+STA_INPUTS = scripts/sta_corner.tcl constraints/txgb_func.sdc constraints/txgb_common.sdc \
   $(wildcard $(FINAL_DEF))
 
 define corner_report
 $(REPORT_DIR)/$(1)_$(2).txt: scripts/$(1).tcl $(STA_INPUTS) $(wildcard $(FINAL_SPEF_$(2)))
 	@mkdir -p $(REPORT_DIR)
 	@rm -f $$@
-	CHECK_CORNER=$(2) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF_$(2)) CHECK_REPORT=$$@ CHECK_SDC=$(REPORT_SDC) \
+	CHECK_CORNER=$(2) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF_$(2)) CHECK_REPORT=$$@ \
 	  timeout $(STA_SECONDS) $(OPENROAD) -no_splash -exit scripts/$(1).tcl > $(REPORT_DIR)/$(1)_$(2).log 2>&1 || true
 	@test -s $$@ || { tail -20 $(REPORT_DIR)/$(1)_$(2).log; echo "FAIL $(1) at $(2) wrote no report"; exit 1; }
 endef

@@ -81,3 +81,13 @@ max = 1.991
 [[goal]]
 figure = "power_to_release_3_0"
 value = "power_mw / 52.1837"
+
+# FAULTS
+# Release 3.0.1's lane 2 registers and ring load in this copy, each caught by its new run.
+[[fault]]
+patch = "tests/cases/eco3_lane_pins_ungated.patch"
+fails = "bench:run/test=latency,seed=2,then=lane2_stop"
+
+[[fault]]
+patch = "tests/cases/eco3_ring_ack_unguarded.patch"
+fails = "bench:run/test=ring_reset_update"
