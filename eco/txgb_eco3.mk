@@ -58,17 +58,19 @@ $(ECO3_DIR)/eco/txgb_eco_area.png: scripts/eco_picture.py $(SP_DIR)/eco/txgb_eco
 eco3: $(ECO3_DIR)/eco/txgb_eco.odb $(ECO3_DIR)/gds/txgb.gds $(ECO3_DIR)/eco/txgb_eco.png $(ECO3_DIR)/eco/txgb_eco_area.png
 
 # CONES
-# The ECO's netlist against the patched synthesis, where nothing may differ, and against
-# release 3.0's final netlist, where only lane 2's pins and the ring's configuration load may.
-# The filled flags are new, and the unused spare flops drive nothing.
+# The ECO's netlist against the patched synthesis and against release 3.0's final netlist. Lane
+# 2's registers keep release 3.0's next state, whose synchronous clear their asynchronous reset
+# makes redundant, so against the synthesis, which leaves that clear out, only they may differ,
+# and against release 3.0 only the ring's configuration load. The reset pins are in no cone; the
+# proof (eco3-equiv) covers them. The filled flags are new, and the unused spare flops drive
+# nothing.
 eco3-cones: $(ECO3_DIR)/eco/txgb_eco.v $(ECO3_DIR)/synth/txgb.v $(SP_DIR)/eco/txgb_eco.v
 	python3 scripts/compare_cones.py --base $(ECO3_DIR)/eco/txgb_eco.v --patched $(ECO3_DIR)/synth/txgb.v \
-	  --liberty $(ECO1_LIBERTY) --ignore 'port scan_out*' --ignore 'spare_*' --report $(ECO3_DIR)/cones/patched.txt > /dev/null \
-	  || { tail -5 $(ECO3_DIR)/cones/patched.txt; exit 1; }
+	  --liberty $(ECO1_LIBERTY) --ignore 'port scan_out*' --ignore 'spare_*' --expect 'u_lane2_out.lane_data*' \
+	  --report $(ECO3_DIR)/cones/patched.txt > /dev/null || { tail -5 $(ECO3_DIR)/cones/patched.txt; exit 1; }
 	python3 scripts/compare_cones.py --base $(ECO3_DIR)/eco/txgb_eco.v --patched $(SP_DIR)/eco/txgb_eco.v \
 	  --liberty $(ECO1_LIBERTY) --ignore 'port scan_out*' --ignore 'spare_*' --ignore 'u_ring.ack_sync_filled*' \
-	  --expect 'port lane2_data*' --expect 'u_ring.cfg_data*' --expect 'u_ring.cfg_loaded*' \
-	  --expect 'u_ring.cfg_pending*' --expect 'u_ring.cfg_req*' \
+	  --expect 'u_ring.cfg_data*' --expect 'u_ring.cfg_loaded*' --expect 'u_ring.cfg_pending*' --expect 'u_ring.cfg_req*' \
 	  --report $(ECO3_DIR)/cones/released.txt > /dev/null || { tail -5 $(ECO3_DIR)/cones/released.txt; exit 1; }
 	grep -h "^changed" $(ECO3_DIR)/cones/patched.txt $(ECO3_DIR)/cones/released.txt
 
