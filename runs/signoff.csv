@@ -76,6 +76,26 @@ txgb_eco2,setup_slack_ns,0.001031
 txgb_eco2,synth_cells,32090
 txgb_eco2,timed_endpoints,31459
 txgb_eco2,wire_length_um,246914
+txgb_eco3,bench_coded_gbps,120
+txgb_eco3,bench_cycles,2823
+txgb_eco3,bench_latency_spread_ns,1.952
+txgb_eco3,bench_latency_worst_pin_ns,24.471
+txgb_eco3,bench_latency_worst_rtl_ns,23.971
+txgb_eco3,cell_area_um2,5979.24
+txgb_eco3,core_area_um2,12259.4
+txgb_eco3,die_area_um2,13297.5
+txgb_eco3,excepted_endpoints,4218
+txgb_eco3,exceptions,38
+txgb_eco3,hold_slack_ns,0.001746
+txgb_eco3,max_delays_ns,19.6
+txgb_eco3,multicycles,-1
+txgb_eco3,period_ns,1
+txgb_eco3,power_mw,52.0891
+txgb_eco3,power_to_release_3_0,0.998186
+txgb_eco3,setup_slack_ns,0.001092
+txgb_eco3,synth_cells,32521
+txgb_eco3,timed_endpoints,32583
+txgb_eco3,wire_length_um,233290
 txgb_lp,bench_coded_gbps,120
 txgb_lp,bench_cycles,2823
 txgb_lp,bench_latency_spread_ns,1.952
