@@ -70,7 +70,8 @@ and not a mode of operation.
 asserted before the clock stops and held asserted until it runs again. This
 is part of the fix for a stale lane 2 read pointer at the next three-lane
 start (TXGB design review, R3). ``lane01_clk`` may stop in the same way while
-``lane01_rst_n`` is asserted.
+``lane01_rst_n`` is asserted, once it has had a rising edge in the reset,
+from which lanes 0 and 1 drive zeros (TXGB interface, section Lanes).
 
 ``core_clk`` may stop or relock only while the link is stopped or
 ``core_rst_n`` is asserted. A stop inside a link underruns and restarts it,
@@ -706,6 +707,26 @@ handoff-sp`` in ``build/sp/handoff``, with the same file names as release
 * Power on the bench's workload at TT is 1.007 of release 2.1's (r25).
 * The timing models differ from flat timing on ``ring_capture`` hold by up
   to 10.5 ps at SS, on the safe side, as in the earlier releases (r25).
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with ECO 3, a base-layer change on its routed
+database (TXGB specification, section Changes after release). Its views come
+from ``make handoff-eco3`` in ``build/eco3/handoff``, with the same file
+names as release 3.0's. Ports, pins, outline, clocks, modes and budgets are
+release 3.0's. What differs:
+
+* Lane 2 drives zeros from the assertion of ``lane2_rst_n`` on, whether
+  ``lane2_clk`` runs or not, so the lane may be gated from power-up in
+  two-lane operation. Lanes 0 and 1 still drive zeros only from the first
+  ``lane01_clk`` edge of their reset (TXGB interface, section Lanes).
+* An update on the first ``ring_clk`` edges after ``ring_rst_n`` reaches the
+  core even when ``core_clk`` stood inside a configuration handshake (TXGB
+  interface, section Handshakes).
+* Lane 2's 64 output registers are not scan flops, so the ``lane2_clk``
+  chain holds 41 flops, and patterns must be made again from the chain file
+  of ``make eco3``. The two new flops of the ring are not scan flops either.
 
 Known weaknesses
 ----------------

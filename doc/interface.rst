@@ -230,7 +230,12 @@ forwarded clock's rising edge at the pins. The PHY centres its sampling clock
 and needs 200 ps of setup and 200 ps of hold around it.
 
 A stopped lane, a lane in reset and a lane after an underrun drive all-zero
-words. Lane 2 drives zeros in two-lane operation.
+words. Lane 2 drives zeros in two-lane operation. From release 3.1 lane 2's
+output registers clear when ``lane2_rst_n`` is asserted, so its pins are
+zero from the assertion on, whether ``lane2_clk`` runs or not. Lanes 0 and 1
+drive zeros from the first ``lane01_clk`` edge of their reset, and until then
+the word that they drove last, or their state at power-up. Up to release
+3.0.1 lane 2 does as lanes 0 and 1.
 
 Register ring
 -------------
@@ -400,6 +405,14 @@ clock stands completes once that clock runs again.
        copy completes once ``core_clk`` runs, however long it stood. If the
        clock stopped inside a handshake, that handshake completes first and
        the next one carries the new value.
+   * - an update on the first edges after ``ring_rst_n`` while the core's
+       acknowledge of a handshake from before the reset is still high
+     - from release 3.1 the ring counts the acknowledge as high until its
+       synchronizer has sampled it on two edges after the reset, and loads
+       only once it is low, so the copy completes once ``core_clk`` runs and
+       the core ends with the value written last. Up to release 3.0.1 the
+       ring could take that acknowledge as the answer to its new request,
+       and the core kept the value from before the reset.
    * - ``ring_rst_n`` alone
      - no configuration handshake starts, and the core keeps its copy. A
        capture then shows the update register's reset values in bits 24:0.

@@ -220,7 +220,10 @@ review case R2. Setup uncertainty is 3% of each period and hold uncertainty
 Each domain has its own active-low reset port. It is asserted asynchronously
 and released through a two-stage reset synchronizer of its own domain. All
 other registers reset synchronously, because no ASAP7 scan flop has an
-asynchronous reset. In ``test_mode`` each synchronizer passes its port
+asynchronous reset. From release 3.1 lane 2's output registers are the
+exception: they clear as soon as ``lane2_rst_n`` is asserted, since
+``lane2_clk`` may stand in reset, and they are not scan flops (section
+Changes after release). In ``test_mode`` each synchronizer passes its port
 straight through, so the resets are controlled from the pins during scan.
 
 Crossings
@@ -688,6 +691,23 @@ a base-layer ECO, with the reason written down, where it does not.
    * - 1.4
      - ECO 2: the status handshake after ``core_rst_n`` waits for the ring
      - metal only
+   * - 3.1
+     - ECO 3 on release 3.0: lane 2's output registers clear when
+       ``lane2_rst_n`` is asserted, and the ring's first configuration load
+       after ``ring_rst_n`` waits for its acknowledge synchronizer
+     - base layers
+
+ECO 3 needs a register with an asynchronous reset for each of lane 2's 64
+bits, which the kit does not hold, so it is a base-layer change. Each new
+register takes the origin of the scan flop that it replaces, being narrower,
+and a tie cell for its set input takes part of the freed sites. The lane's
+port inverters and forwarded clock stay, and only its delay chain and the
+inverters' flavours are chosen again. Lanes 0 and 1 keep their registers
+and drive zeros from the first ``lane01_clk`` edge of their reset, because
+their windows have about 1 ps to spare. A trial that delayed all three
+lanes' data by about 17 ps at SS left them about 1 ps outside (r28), and the
+register with the reset is about 14 ps slower than their scan flops. The ring's part, two flops and four gates, would fit the kit,
+but the change is one ECO.
 
 Spare cells
 ~~~~~~~~~~~
@@ -781,8 +801,9 @@ skew.
 
 Spare flops are not scan flops and join no chain. The scan check lists the
 flops of the netlist that no chain holds, and passes only if each of them is
-a spare or a stage of a reset synchronizer, whose asynchronous reset leaves it
-without a scan twin. The four-state reset check simulates the RTL, which has no
+a spare, a stage of a reset synchronizer, whose asynchronous reset leaves it
+without a scan twin, or a flop that the level names as such. Release 3.1
+names lane 2's output registers and the ring's two filled flags. The four-state reset check simulates the RTL, which has no
 spare cells, so it counts no spare flop.
 
 Floorplan
@@ -838,7 +859,8 @@ Test
 
 Scan chains stay within one clock domain, so no lockup latches are needed.
 There are 12 chains: 9 on ``core_clk`` of at most 1,000 flops each, and one
-each on ``lane01_clk``, ``lane2_clk`` and ``ring_clk``. In ``shift`` every
+each on ``lane01_clk``, ``lane2_clk`` and ``ring_clk``. From release 3.1 the
+``lane2_clk`` chain holds 41 flops, without the lane's output registers. In ``shift`` every
 source clock runs at 200 MHz, ``scan_en`` and ``test_mode`` are held high, and
 the clock gates are opened by their test enable. No chain ends on a
 synchronizer's first stage. Macros are not in chains.
