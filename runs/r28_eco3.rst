@@ -180,3 +180,8 @@ Open
 * ``make check-model-eco3`` fails on ``ring_capture`` hold, 10.5 ps at SS
   and 5.3 ps at FF apart with the model on the safe side, as release 3.0's.
   No trial top was built for release 3.1.
+* The func constraints, which release 3.1 shares with release 3.0, say in a
+  comment that the bench holds each lane's data to changes on its forwarded
+  clock's rising edge. From release 3.1 the bench also accepts a change to
+  zero while the lane's reset pin is low, which lane 2's cleared registers
+  make; the lane windows are timed as before.
