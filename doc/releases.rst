@@ -377,7 +377,8 @@ is +198 ps.
        0.998 of release 3.0's
 
 ``signoff run signoff/txgb_eco3.toml`` gives SIGNOFF PASS (30 checks, the
-frozen check and both faults among them), and the lane skew, latency, scan,
+frozen check and both faults among them), its ``--release`` run SIGNOFF PASS
+(31 checks), and the lane skew, latency, scan,
 four-state (with and without ``lane2_clk`` gated), clock, gate and SLVT
 checks and the cone comparisons pass. The proof of the ECO's netlist against
 the patched RTL (``make eco3-equiv``) does not pass: with ``test_mode`` free

@@ -149,6 +149,11 @@ Sign-off of the final layout, ``signoff run signoff/txgb_eco3.toml --record``
      - 105 flops
      - 41 flops
 
+``signoff run signoff/txgb_eco3.toml --release`` on the same layout, with
+the committed record, ended ``SIGNOFF PASS txgb_eco3: 31 passed``. CI
+(``.ci/run``) on a clean clone of ``156f950`` passed in 27.5 min, beside
+that release run; it now also runs release 3.1's function checks.
+
 Own checks: the cone comparisons (64 lane 2 registers differ from the
 patched synthesis by release 3.0's redundant synchronous clear, 28 ring
 endpoints from release 3.0), scan shift (12 chains, 7,640 flops), four-state
