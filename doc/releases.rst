@@ -357,7 +357,7 @@ ring. No cell moves. The bench patch adds a two-lane run from power-up with
 ``ring_rst_n`` with ``core_clk`` stopped inside a handshake, and a gated run
 of the four-state reset check.
 
-It is commit ``156f950``. Lane 2's window at SS is +5.9 ps of setup and
+It is commit ``afb5c35``. Lane 2's window at SS is +5.9 ps of setup and
 +6.5 ps of hold in sign-off, and lanes 0 and 1 stand as in release 3.0.
 Power on the workload at TT is 52.09 mW, 0.998 of release 3.0's, cell area
 5,979.2 um2 and signal wire 233,290 um. ``core_clk`` keeps +84.5 ps of setup

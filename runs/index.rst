@@ -290,7 +290,7 @@ forwarded-clock windows are not meaningful (see the records).
      - 0
      - 12,259 core, 5,985 cells
    * - r28
-     - ``156f950``
+     - ``afb5c35``
      - release 3.1, ECO 3 on release 3.0: three layouts rejected (pin gates on all lanes broke the lane 0 and 1 windows, a gate at lane 2's pins failed sign-off's port buffer rule, a bypassed chain failed scan_out[10] at -819 ps in func), the fourth taken; SIGNOFF PASS (30 checks), own proof against the patched RTL open
      - +84.5 (sign-off, func SS); lane windows +1.09, lane 2 +5.9
      - 0

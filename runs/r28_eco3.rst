@@ -151,7 +151,7 @@ Sign-off of the final layout, ``signoff run signoff/txgb_eco3.toml --record``
 
 ``signoff run signoff/txgb_eco3.toml --release`` on the same layout, with
 the committed record, ended ``SIGNOFF PASS txgb_eco3: 31 passed``. CI
-(``.ci/run``) on a clean clone of ``156f950`` passed in 27.5 min, beside
+(``.ci/run``) on a clean clone of ``afb5c35`` passed in 27.5 min, beside
 that release run; it now also runs release 3.1's function checks.
 
 Own checks: the cone comparisons (64 lane 2 registers differ from the
