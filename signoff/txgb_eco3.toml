@@ -26,8 +26,7 @@ reason = "lane 2's output registers are replaced by registers with an asynchrono
 # adds 64 registers with their 64 tie cells, the reset's three cells and four buffers for lane
 # 2, and the ring's eight cells, 143 in all, and removes lane 2's 64 scan flops and 64 scan
 # buffers. At most lane 2's 64 port inverters and three chain cells change master in place,
-# and no cell moves. The stage reroutes 238 nets by its own count, and sign-off, which also
-# counts the nets that detailed routing moved beside them, 303.
+# and no cell moves. The stage reroutes 238 nets by its own count.
 [[goal]]
 figure = "cells_added"
 max = 143
@@ -46,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 320
+max = 260
 
 # Release 3.0's figures (its sign-off record), held within 2%, and its outline exactly.
 [[goal]]
