@@ -259,3 +259,50 @@ $(ECO3_EQ_DIR)/patched.pass: $(ECO3_DIR)/eco/txgb_eco.v $(ECO3_SYNTH_DIR)/txgb.v
 	  EQ_NETLIST=$(ECO3_DIR)/eco/txgb_eco.v EQ_REMOVE=scan_out EQ_WORK=$(ECO3_EQ_DIR)/patched \
 	  EQ_STAGES=$(ECO3_SYNTH_DIR)/stages tools/equiv.sh $(ECO3_RTL)
 	touch $@
+
+# ECO 4 TOOL STEPS
+# Synthesis of the sources with release 3.1's patches and ECO 4's, for the cones and the proof,
+# and the base-layer stage on release 3.1's routed database.
+ECO4_SYNTH_DIR := $(ECO4_DIR)/synth
+
+$(ECO4_SYNTH_DIR)/txgb.sha256: $(ECO4_RTL) $(TXGB_SDC) tools/synth.tcl tools/tools.mk FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(GATESYN) --version | sha256sum; echo "$(SP_SYNTH_MACROS)" | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO 4 synthesis inputs changed"; fi
+
+$(ECO4_SYNTH_DIR)/txgb.v: $(ECO4_SYNTH_DIR)/txgb.sha256
+	find $(ECO4_SYNTH_DIR) -mindepth 1 ! -name txgb.sha256 -exec rm -rf {} +
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_MACROS="$(SP_SYNTH_MACROS)" $(GATESYN) tools/synth.tcl $(ECO4_SYNTH_DIR) $(ECO4_RTL) \
+	  > $(ECO4_SYNTH_DIR)/txgb.log 2>&1 || { tail -30 $(ECO4_SYNTH_DIR)/txgb.log; exit 1; }
+	grep "FLOW-040" $(ECO4_SYNTH_DIR)/txgb.log
+	cat $(ECO4_SYNTH_DIR)/txgb_summary.txt
+
+ECO4_LAYOUT := $(ECO4_DIR)/eco
+ECO4_RESULTS := $(addprefix $(ECO4_LAYOUT)/,txgb_eco.odb txgb_eco.def txgb_eco.v txgb_eco_ss.spef txgb_eco_ff.spef txgb_eco_tt.spef \
+  txgb_scan_chains.tsv)
+$(ECO4_RESULTS): LEVEL = txgb_sp
+$(ECO4_RESULTS): NETLIST = $(SP_SYNTH_DIR)/txgb.v
+
+$(ECO4_LAYOUT)/txgb_eco.sha256: $(ECO3_FLOW_INPUTS) eco/txgb_eco4.tcl eco/txgb_eco_lib.tcl \
+    $(ECO3_DIR)/eco/txgb_eco.odb $(ECO3_DIR)/eco/txgb_scan_chains.tsv FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(ECO4_RESULTS) &: $(ECO4_LAYOUT)/txgb_eco.sha256
+	STAGE_START=$(ECO3_DIR) STAGE_OUT=$(ECO4_LAYOUT) $(call layout_step,eco/txgb_eco4.tcl,$(ECO4_LAYOUT)/eco.log)
+	grep -E "^(ring|placed|changed_nets|window|held_nets|cells_|rerouted|router_violations|runtime)" \
+	  $(ECO4_LAYOUT)/txgb_eco.rpt | cut -c1-200
+
+# EQUIVALENCE
+# The ECO's netlist must be proved equal to the RTL with ECO 4's patch.
+ECO4_EQ_DIR := $(ECO4_DIR)/eqcheck
+
+.PHONY: eco4-equiv
+
+eco4-equiv: $(ECO4_EQ_DIR)/patched.pass
+
+$(ECO4_EQ_DIR)/patched.pass: $(ECO4_DIR)/eco/txgb_eco.v $(ECO4_SYNTH_DIR)/txgb.v tools/equiv.sh
+	rm -f $@
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
+	  EQ_NETLIST=$(ECO4_DIR)/eco/txgb_eco.v EQ_REMOVE=scan_out EQ_WORK=$(ECO4_EQ_DIR)/patched \
+	  EQ_STAGES=$(ECO4_SYNTH_DIR)/stages tools/equiv.sh $(ECO4_RTL)
+	touch $@
