@@ -27,6 +27,7 @@ include eco/txgb_eco2.mk
 include eco/txgb_lp.mk
 include eco/txgb_sp.mk
 include eco/txgb_eco3.mk
+include eco/txgb_eco4.mk
 include tools/eco.mk
 
 # TARGETS

@@ -70,8 +70,9 @@ def split_bits(text):
 
 
 class Netlist:
-    def __init__(self, path, functions):
+    def __init__(self, path, functions, renames=None):
         self.path = path
+        renames = renames or {}
         text = Path(path).read_text()
         body = text[text.index(";") + 1:]
         self.inputs, self.outputs = [], []
@@ -100,6 +101,7 @@ class Netlist:
                 continue
             if SEQUENTIAL.match(base):
                 register = REGISTER_SUFFIX.sub("", instance)
+                register = renames.get(register, register)
                 if base.startswith("ICG"):
                     self.endpoints[f"{register}/ENA"] = pins["ENA"][0]
                     self.driver[pins["GCLK"][0]] = ("leaf", f"{register}/GCLK")
@@ -189,6 +191,8 @@ def main():
                         help="pattern of the endpoints that must differ; none given means none may")
     parser.add_argument("--ignore", action="append", default=[],
                         help="pattern of endpoints left out, such as the scan outputs that layout adds")
+    parser.add_argument("--rename", action="append", default=[],
+                        help="BASE=PATCHED: a register of the base netlist that stands for one of another name")
     parser.add_argument("--report", required=True)
     parser.add_argument("--seed", default="1")
     arguments = parser.parse_args()
@@ -200,7 +204,8 @@ def main():
         lines.append(text)
 
     functions = read_functions(arguments.liberty)
-    base = Netlist(arguments.base, functions)
+    renames = dict(pair.split("=", 1) for pair in arguments.rename)
+    base = Netlist(arguments.base, functions, renames)
     patched = Netlist(arguments.patched, functions)
     leaf = lambda name: random_word(name, arguments.seed)
 
@@ -209,6 +214,8 @@ def main():
     say(f"base     {arguments.base}: {len(base.cells)} cells, {len(base.endpoints)} endpoints")
     say(f"patched  {arguments.patched}: {len(patched.cells)} cells, {len(patched.endpoints)} endpoints")
     say(f"vectors  {WIDTH} at each density of ones: {', '.join(DENSITIES)}")
+    for old, new in sorted(renames.items()):
+        say(f"renamed  {old} of the base as {new}")
 
     ignored = lambda name: any(fnmatch.fnmatchcase(name, p) for p in arguments.ignore)
     only_base = sorted(name for name in set(base.endpoints) - set(patched.endpoints) if not ignored(name))
