@@ -90,7 +90,7 @@
       "+test=fill +then=modes",
       "+test=ppm",
       "+test=ring +then=handshake",
-      "+test=lane2_gated",
+      "+test=lane2_gated +then=ring_core_reset",
       "+test=ring_reset_update +then=ring_reset_late_ack"
     ]
   },

@@ -1,6 +1,6 @@
 --- a/tb/txgb_tb.sv
 +++ b/tb/txgb_tb.sv
-@@ -2478,6 +2478,288 @@
+@@ -2478,6 +2478,443 @@
      finish_traffic();
    endtask
  
@@ -286,24 +286,206 @@
 +    finish_traffic();
 +  endtask
 +
++  // RING AND CORE RESETS TOGETHER
++  // A ring reset on its own ends the ring's status acknowledge, so the core
++  // loads a snapshot and holds its request high for as long as the reset
++  // lasts. core_clk is stopped inside that reset, and after the release an
++  // update raises a configuration request that the stopped core never sees.
++  // ring_rst_n and core_rst_n are then asserted together over four to six
++  // ring_clk edges, and after ring_rst_n the ring takes the snapshot that the
++  // stopped core still holds. core_clk runs again and core_rst_n is released.
++  // The ring must have dropped its request, so it samples the first snapshot
++  // after the reset on the 10th or 11th ring_clk edge, and a capture on the
++  // 12th shows its counters at zero. A request kept through the reset holds
++  // that snapshot back to the 13th or 14th edge, and the capture then shows
++  // the counters from before the reset.
++  localparam int  JOINT_RESET_ROUNDS = 8;
++  localparam real JOINT_ROUND_NS = 12000.0;       // watchdog allowance per round
++  localparam int  FIRST_SNAPSHOT_CAPTURE_EDGE = 12;
++
++  function automatic void check_counters(int round, string draws, string when, ring_fields_t seen,
++                                         ring_fields_t expected);
++    check_round_field(round, draws, {"data_blocks ", when}, seen.data_blocks, expected.data_blocks);
++    check_round_field(round, draws, {"idle_blocks ", when}, seen.idle_blocks, expected.idle_blocks);
++    check_round_field(round, draws, {"fec_frames ", when}, seen.fec_frames, expected.fec_frames);
++    check_round_field(round, draws, {"credit_errors ", when}, seen.credit_errors, expected.credit_errors);
++    check_round_field(round, draws, {"lane_underruns ", when}, seen.lane_underruns, expected.lane_underruns);
++    check_round_field(round, draws, {"applied_enable ", when}, seen.applied_enable, expected.applied_enable);
++    check_round_field(round, draws, {"applied_three_lane ", when}, seen.applied_three_lane,
++                      expected.applied_three_lane);
++    check_round_field(round, draws, {"applied_seed ", when}, seen.applied_seed, expected.applied_seed);
++  endfunction
++
++  task automatic test_ring_core_reset();
++    ring_fields_t stopped, held, first, cleared;
++    ring_t out;
++    string draws;
++    sender_mode = SENDER_OFF;
++    watchdog_ns += JOINT_RESET_ROUNDS * JOINT_ROUND_NS;
++
++    cleared = '0;
++    cleared.three_lane = 1'b1;
++    cleared.seed = RESET_SEED;
++    cleared.applied_three_lane = 1'b1;
++    cleared.applied_seed = RESET_SEED;
++
++    for (int round = 0; round < JOINT_RESET_ROUNDS; round++) begin
++      seed_t seed;
++      real lag, run_time, stop_after, first_fall, fall_gap, release_slot;
++      bit core_first;
++      int update_delay, both_edges, core_edges_in_reset;
++      longint reset_edge, lone_release_edge, update_edge, fall_edge, release_edge, core_release_edge;
++      realtime ring_rise, core_released;
++
++      seed = random_seed();
++      lag = RING_EDGE_CLEARANCE_NS
++            + ((round % CORE_PHASE_SETS) + rng_real()) * (2.0 * core_half - 2.0 * RING_EDGE_CLEARANCE_NS)
++            / CORE_PHASE_SETS;
++      run_time = 200.0 + rng_real() * 300.0;
++      stop_after = rng_real() * 8.0;
++      update_delay = rng_range(0, 3);
++      core_first = rng_chance(0.5);
++      first_fall = rng_real() * 2.0;
++      fall_gap = rng_real() * 2.0;
++      both_edges = rng_range(4, 6);
++      core_edges_in_reset = rng_range(4, 20);
++      // release_core_reset adds up to 1.75 ns, so a slot below 8 ns keeps the
++      // release inside the ring cycle that its edge count starts from
++      release_slot = ((3 * round) % CORE_PHASE_SETS) + rng_real();
++
++      // LINK RUN
++      configure(1'b1, 1'b0, seed);
++      wait_link_up(2000, $sformatf("round %0d of the joint resets", round));
++      #(run_time);
++      configure(1'b0, 1'b0, seed);
++      wait_link_down(2000, $sformatf("round %0d of the joint resets", round));
++      #300;
++      ring_read(stopped);
++      draws = $sformatf("seed %06h, link run %0.1f ns, idle_blocks %0d", seed, run_time, stopped.idle_blocks);
++      if (stopped.idle_blocks == 0 || stopped.fec_frames == 0)
++        fail($sformatf("round %0d: the counters did not move with the link running, with %s", round, draws));
++
++      // CORE CLOCK STOPPED IN A RING RESET
++      @(negedge ring_clk);
++      #(rng_real() * 4.0);
++      ring_rst_n = 1'b0;
++      reset_edge = ring_edges;
++      wait (ring_edges >= reset_edge + 2);
++      #(stop_after);
++      core_enable = 1'b0;
++      wait (ring_edges >= reset_edge + 3);
++      #(ring_half / 2.0);
++      ring_rst_n = 1'b1;
++      lone_release_edge = ring_edges;
++      ring_config = config_bits(1'b0, 1'b1, RESET_SEED);
++
++      // UPDATE WITH THE CORE STOPPED
++      wait (ring_edges >= lone_release_edge + WORKING_EDGE - 1 + update_delay);
++      ring_cycle(1'b0, 1'b0, 1'b1, 1'b0);
++      update_edge = ring_edges + 1;
++      ring_cycle(1'b0, 1'b0, 1'b0, 1'b0);
++
++      // RING AND CORE RESETS TOGETHER
++      wait (ring_edges >= update_edge + 6);
++      @(negedge ring_clk);
++      #(first_fall);
++      if (core_first) assert_core_reset();
++      else ring_rst_n = 1'b0;
++      #(fall_gap);
++      if (core_first) ring_rst_n = 1'b0;
++      else assert_core_reset();
++      fall_edge = ring_edges;
++      wait (ring_edges >= fall_edge + both_edges);
++      #(ring_half / 2.0);
++      ring_rst_n = 1'b1;
++      release_edge = ring_edges;
++      applied_three = 1'b1;
++      applied_seed = RESET_SEED;
++      link_was_enabled = 1'b0;
++      draws = $sformatf("%s, core_clk stopped %0.3f ns after the second ring edge of ring_rst_n, update on ring edge %0d after its release, %s first and the other %0.3f ns later, both low over %0d ring edges",
++                        draws, stop_after, update_edge - lone_release_edge, core_first ? "core_rst_n" : "ring_rst_n",
++                        fall_gap, both_edges);
++
++      // SNAPSHOT FROM BEFORE THE RESET
++      wait (ring_edges >= release_edge + 10);
++      ring_read(held);
++      check_counters(round, draws, "after ring_rst_n with core_clk stopped", held, stopped);
++
++      // CORE RESET RELEASED
++      align_core_clk(lag);
++      repeat (core_edges_in_reset) @(posedge core_clk);
++      core_release_edge = ring_edges + 1;
++      wait (ring_edges >= core_release_edge);
++      ring_rise = $realtime;
++      #(release_slot);
++      release_core_reset(1'b0);
++      core_released = $realtime;
++      draws = $sformatf("%s, core_clk %0.3f ns behind ring_clk, core_rst_n released %0.3f ns after a ring_clk edge",
++                        draws, lag, core_released - ring_rise);
++
++      // CAPTURE ON THE 12TH EDGE
++      wait (ring_edges >= core_release_edge + FIRST_SNAPSHOT_CAPTURE_EDGE - 1);
++      ring_cycle(1'b1, 1'b0, 1'b0, 1'b0);
++      ring_access(random_ring(), 1'b0, 1'b0, out);
++      first = ring_fields_t'(out);
++      note($sformatf("round %0d: %s", round, draws));
++      check_counters(round, draws, $sformatf("on ring edge %0d after core_rst_n", FIRST_SNAPSHOT_CAPTURE_EDGE),
++                     first, cleared);
++      check_round_field(round, draws, "configuration after the resets", out[24:0], ring_config);
++    end
++
++    // link start after the last round
++    configure(1'b1, 1'b0, random_seed());
++    wait_link_up(2000, "after the joint resets");
++    #300;
++    finish_traffic();
++  endtask
++
    // RUN CONTROL
    initial begin : main
      real period;
-@@ -2544,6 +2826,8 @@
+@@ -2506,6 +2943,7 @@
+     // lane 2 gated from power-up, with resets of its own
+     if (test_name == "lane2_gated") begin
+       test_lane2_gated();
++      follow_on();
+       finish_run();
+     end
+ 
+@@ -2544,11 +2982,18 @@
        "drift":    test_drift();
        "lane2_stop": test_lane2_stop();
        "ring_reset_update": test_ring_reset_update();
 +      "ring_reset_late_ack": test_ring_reset_late_ack();
 +      "ring_reset_first_update": test_ring_reset_first_update();
++      "ring_core_reset": test_ring_core_reset();
        default:    fail($sformatf("no test named %s", test_name));
      endcase
++    follow_on();
++    finish_run();
++  end
  
-@@ -2558,6 +2842,8 @@
+-    // The bench may have at most twelve runs, so a run can take a second
+-    // test after the first. Every test ends with the link stopped in order.
++  // The bench may have at most twelve runs, so a run can take a second
++  // test after the first. Every test ends with the link stopped in order.
++  task automatic follow_on();
+     if ($value$plusargs("then=%s", then_name)) begin
+       note($sformatf("test %s follows", then_name));
+       case (then_name)
+@@ -2558,11 +3003,13 @@
          "resets":   test_resets();
          "modes":    test_modes();
          "lane2_stop": test_lane2_stop();
 +        "ring_reset_late_ack": test_ring_reset_late_ack();
 +        "ring_reset_first_update": test_ring_reset_first_update();
++        "ring_core_reset": test_ring_core_reset();
          default:    fail($sformatf("no test named %s to follow", then_name));
        endcase
      end
+-    finish_run();
+-  end
++  endtask
+ 
+   // A test can move the deadline on while it runs.
+   initial begin : watchdog

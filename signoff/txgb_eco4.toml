@@ -84,7 +84,8 @@ value = "power_mw / 52.0891"
 
 # FAULTS
 # Release 3.1's ring handshake in this copy, and a request that falls before the acknowledge
-# synchronizer has filled, each caught by the runs of the two new tests.
+# synchronizer has filled, each caught by the runs of the two new ring reset tests, and a ring
+# that never sees core_rst_n, caught by the joint reset test.
 [[fault]]
 patch = "tests/cases/eco4_ring_reset_cuts.patch"
 fails = "bench:run/test=ring_reset_update,then=ring_reset_late_ack"
@@ -92,3 +93,7 @@ fails = "bench:run/test=ring_reset_update,then=ring_reset_late_ack"
 [[fault]]
 patch = "tests/cases/eco4_request_drop_unfilled.patch"
 fails = "bench:run/test=latency,then=ring_reset_first_update"
+
+[[fault]]
+patch = "tests/cases/eco4_core_reset_unseen.patch"
+fails = "bench:run/test=lane2_gated,then=ring_core_reset"
