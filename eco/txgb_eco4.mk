@@ -6,8 +6,8 @@ ECO4_SRC := $(ECO4_DIR)/src
 ECO4_PATCHES := $(ECO3_PATCHES) eco/txgb_eco4_design.patch $(wildcard eco/txgb_eco4_bench.patch)
 ECO4_RTL := $(ECO4_SRC)/rtl/txgb_pkg.sv $(addprefix $(ECO4_SRC)/,$(filter-out rtl/txgb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
-.PHONY: eco4-src eco4-model eco4-function eco4 eco4-cones eco4-reports signoff-eco4 eco4-own-checks handoff-eco4 \
-  check-model-eco4 check-views-eco4
+.PHONY: eco4-src eco4-model eco4-function eco4 eco4-cones eco4-reports signoff-eco4 eco4-own-checks eco4-xprop-mutant \
+  handoff-eco4 check-model-eco4 check-views-eco4
 
 eco4-src: $(ECO4_SRC)/applied
 
@@ -103,8 +103,24 @@ eco4-own-checks: eco4
 	status=0; \
 	$(MAKE) --no-print-directory eco4-cones || status=1; \
 	$(MAKE) --no-print-directory eco4-reports || status=1; \
+	$(MAKE) --no-print-directory eco4-xprop-mutant || status=1; \
 	$(MAKE) --no-print-directory eco4-equiv || status=1; \
 	exit $$status
+
+# The ring's view of core_rst_n held high leaves the request and load without a power-up value,
+# so it must fail the four-state reset check, as it fails the joint reset run of the bench.
+ECO4_MUTANT_DIR := $(ECO4_DIR)/mutants/core_reset_unseen
+
+eco4-xprop-mutant: $(ECO4_SRC)/applied
+	rm -rf $(ECO4_MUTANT_DIR) && mkdir -p $(ECO4_MUTANT_DIR)/$(ECO4_SRC)/rtl
+	cp $(ECO4_SRC)/rtl/txgb_ring.sv $(ECO4_MUTANT_DIR)/$(ECO4_SRC)/rtl/
+	patch -p1 --batch -d $(ECO4_MUTANT_DIR) < tests/cases/eco4_core_reset_unseen.patch > /dev/null
+	if DESIGN=eco/txgb_eco4.json $(ECO4_REPORTS) REPORT_DIR=$(ECO4_MUTANT_DIR)/reports \
+	    XPROP_SUBSTITUTE=$(ECO4_SRC)/rtl/txgb_ring.sv=$(ECO4_MUTANT_DIR)/$(ECO4_SRC)/rtl/txgb_ring.sv \
+	    check-xprop > $(ECO4_MUTANT_DIR)/xprop.log 2>&1; then \
+	  echo "FAIL the four-state reset check passed on eco4_core_reset_unseen"; exit 1; \
+	fi
+	@echo "eco4_core_reset_unseen fails the four-state reset check:"; grep -m4 -i "fail\|unknown" $(ECO4_MUTANT_DIR)/reports/xprop.txt
 
 # HAND-OFF VIEWS
 # The released hand-off targets, pointed at the ECO's layout and folders.

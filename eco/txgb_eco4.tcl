@@ -309,8 +309,14 @@ lappend report_lines "rerouted_nets [llength $rerouted] $rerouted"
 lappend report_lines "rerouted_other_nets [llength $others] $others"
 
 # SCAN CHAINS
-# The synchronizer's flops are not scan flops, so the chains are release 3.1's.
-file copy -force $::env(STAGE_START)/eco/txgb_scan_chains.tsv $out_dir/txgb_scan_chains.tsv
+# The spare flops are not scan flops, so the chains are release 3.1's.
+# The list is written anew, since a copy would keep the old file's date.
+set chain_in [open $::env(STAGE_START)/eco/txgb_scan_chains.tsv]
+set chains [read $chain_in]
+close $chain_in
+set chain_out [open $out_dir/txgb_scan_chains.tsv w]
+puts -nonewline $chain_out $chains
+close $chain_out
 
 # RESULTS
 # The database and DEF are written before extraction, as in the flow.
