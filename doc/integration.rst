@@ -117,7 +117,7 @@ for a release to take effect. The block bounds the path from each reset pin to
 its synchronizer by one period of the domain and checks no hold on it.
 
 The specification sets no order in which the four resets must release at
-power-up. Four of its rules bear on the order:
+power-up. Five of its rules bear on the order:
 
 * After ``ring_rst_n`` the update register holds ``link_enable`` at 0, so no
   link starts until software sets it through the ring.
@@ -127,6 +127,12 @@ power-up. Four of its rules bear on the order:
   active lane is out of reset and reports that it has stopped.
 * ``lane2_rst_n`` stays asserted in two-lane operation while ``lane2_clk`` is
   gated.
+* From release 3.2 the ring's configuration handshake starts idle when
+  ``ring_rst_n`` and ``core_rst_n`` are asserted together on at least four
+  ``ring_clk`` edges, so ``ring_clk`` must run while both are asserted. If
+  it first runs after ``core_rst_n`` has released, the ring can raise a
+  request from its power-up state and the core can copy the ring's unreset
+  configuration data (r29).
 
 The sender on the transport link must clear its own credit count while
 ``core_rst_n`` is asserted and starts with no credits after release. The block
@@ -159,8 +165,11 @@ Resets of one domain).
        operation.
    * - ``ring_rst_n``
      - The ring returns to its reset values. Traffic and the core's
-       configuration copy continue, and no handshake starts. The ring control
-       inputs are ignored while it is asserted.
+       configuration copy continue. From release 3.2 a configuration
+       handshake whose load came before the reset completes, so the core can
+       take a value that the update register no longer shows, and no other
+       handshake starts. The ring control inputs are ignored while it is
+       asserted.
 
 Port timing
 -----------
@@ -722,11 +731,36 @@ release 3.0's. What differs:
   two-lane operation. Lanes 0 and 1 still drive zeros only from the first
   ``lane01_clk`` edge of their reset (TXGB interface, section Lanes).
 * An update on the first ``ring_clk`` edges after ``ring_rst_n`` reaches the
-  core even when ``core_clk`` stood inside a configuration handshake (TXGB
-  interface, section Handshakes).
+  core when the core's acknowledge of an earlier handshake is still high as
+  the reset ends. It can still be lost when the reset cut a request that
+  the core answers only after it, which release 3.2 mends (TXGB interface,
+  section Handshakes).
 * Lane 2's 64 output registers are not scan flops, so the ``lane2_clk``
   chain holds 41 flops, and patterns must be made again from the chain file
   of ``make eco3``. The two new flops of the ring are not scan flops either.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with ECO 4, a metal-only change on its routed
+database that uses five spares of the kit (TXGB specification, section
+Changes after release). Its views come from ``make handoff-eco4`` in
+``build/eco4/handoff``, with the same file names as release 3.1's. Ports,
+pins, outline, clocks, modes, budgets, scan chains and every base layer are
+release 3.1's. What differs:
+
+* ``ring_rst_n`` alone no longer ends a configuration handshake under way.
+  The core takes the value that the request carries, which can differ from
+  the update register's reset values after the reset (TXGB interface,
+  section Handshakes).
+* The ring clears its request and load only while ``ring_rst_n`` and
+  ``core_rst_n`` are asserted together on four or more ``ring_clk`` edges,
+  and samples the ``core_rst_n`` pin through two spare flops on a leaf of
+  its clock tree. The pin's path to them is bounded by one ``core_clk``
+  period, as its path to the core's own synchronizer.
+* The spare cells ``spare_g07_buf_1``, ``spare_g14_dff_1``,
+  ``spare_g14_dff_2``, ``spare_g14_inv_2`` and ``spare_g14_nand2_1`` are in
+  use. The two flops are not scan flops.
 
 Known weaknesses
 ----------------

@@ -405,20 +405,41 @@ clock stands completes once that clock runs again.
        copy completes once ``core_clk`` runs, however long it stood. If the
        clock stopped inside a handshake, that handshake completes first and
        the next one carries the new value.
-   * - an update on the first edges after ``ring_rst_n`` while the core's
-       acknowledge of a handshake from before the reset is still high
-     - from release 3.1 the ring counts the acknowledge as high until its
-       synchronizer has sampled it on two edges after the reset, and loads
-       only once it is low, so the copy completes once ``core_clk`` runs and
-       the core ends with the value written last. Up to release 3.0.1 the
-       ring could take that acknowledge as the answer to its new request,
-       and the core kept the value from before the reset.
+   * - an update on the first edges after ``ring_rst_n``
+     - the ring loads it only once a handshake from before the reset has
+       ended and its acknowledge synchronizer, which restarts with the
+       reset, has sampled the acknowledge low on two edges. The copy
+       completes once ``core_clk`` runs, at any ratio of the clocks, and the
+       core ends with the value written last. Up to release 3.0.1 an
+       acknowledge still high from before the reset could end the new
+       request, and up to release 3.1 so could the core's late answer to a
+       request that the reset had cut. In both cases the core kept the
+       earlier value.
    * - ``ring_rst_n`` alone
-     - no configuration handshake starts, and the core keeps its copy. A
-       capture then shows the update register's reset values in bits 24:0.
-       Bits 169:25 show their reset values until the next status snapshot
-       arrives, within about 10 ring cycles, and from then on the core's
-       applied mode and seed and its counters.
+     - from release 3.2 a configuration handshake whose load came before the
+       reset completes. The ring holds its request through the reset until
+       it has seen the core's acknowledge, and the core takes the value that
+       the request carries. A load on the reset's first edge still raises
+       its request, and no handshake starts on later edges of the reset. Up to release 3.1 the reset dropped the request, and the
+       core either took that value or kept its copy. A capture after the
+       reset shows the update register's reset values in bits 24:0, which
+       can differ from the core's copy. Bits 169:25 show their reset values
+       until the next status snapshot arrives, within about 10 ring cycles,
+       and from then on the core's applied mode and seed and its counters.
+   * - ``ring_rst_n`` and ``core_rst_n`` asserted together on four or more
+       ``ring_clk`` edges
+     - from release 3.2 the ring drops its request and load, since it
+       samples ``core_rst_n`` through a synchronizer of its own. The core
+       takes no copy from a request that it saw before its own reset, and
+       asks for one when ``core_rst_n`` releases. A shorter overlap can leave
+       the handshake to complete as for ``ring_rst_n`` alone, and the core
+       then acknowledges the request without a copy. The ring clears on any
+       edge at which its own reset is asserted and its synchronizer shows
+       ``core_rst_n`` low, so ``ring_rst_n`` asserted within two ring edges
+       after ``core_rst_n`` releases can still drop a request that the core
+       has taken; if ``core_clk`` then stops before the copy and runs again
+       slower than ``ring_clk``, the late answer can end the next request
+       and that update is lost. This case stays open (r29).
    * - a capture on the edge at which a new snapshot arrives
      - the capture loads the snapshot held before that edge
    * - snapshot age

@@ -569,7 +569,8 @@ Resets of one domain
        effect on the core.
    * - ``ring_rst_n``
      - resets the ring's shift and update registers to their reset values.
-       Traffic and the core's configuration copy continue, and no handshake
+       Traffic and the core's configuration copy continue. A configuration
+       handshake whose load came before the reset completes, and no other
        starts. ``ring_capture``, ``ring_shift`` and ``ring_update`` are ignored
        while it is asserted.
 
@@ -696,6 +697,10 @@ a base-layer ECO, with the reason written down, where it does not.
        ``lane2_rst_n`` is asserted, and the ring's first configuration load
        after ``ring_rst_n`` waits for its acknowledge synchronizer
      - base layers
+   * - 3.2
+     - ECO 4 on release 3.1: ``ring_rst_n`` alone no longer ends a
+       configuration handshake under way
+     - metal only
 
 ECO 3 needs a register with an asynchronous reset for each of lane 2's 64
 bits, which the kit does not hold, so it is a base-layer change. Each new
@@ -708,6 +713,14 @@ their windows have about 1 ps to spare. A trial that delayed all three
 lanes' data by about 17 ps at SS left them about 1 ps outside (r28), and the
 register with the reset is about 14 ps slower than their scan flops. The ring's part, two flops and four gates, would fit the kit,
 but the change is one ECO.
+
+ECO 4 keeps the ring's configuration request and load through
+``ring_rst_n`` alone and clears them only while ``core_rst_n`` is asserted
+too, as a two-flop synchronizer of that pin in the ring's domain shows it.
+Its five cells, a buffer, two flops, an inverter and a NAND2, are spares of
+the kit, so it is metal only. The pin's path to the new synchronizer is
+bounded like its path to the core's own, by one ``core_clk`` period with no
+hold check.
 
 Spare cells
 ~~~~~~~~~~~

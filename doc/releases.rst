@@ -371,20 +371,81 @@ is +198 ps.
      - limit
      - measured
    * - ECO 3 against release 3.0's database
-     - at most 143 cells added, 128 removed, 67 resized and 320 nets
+     - at most 143 cells added, 128 removed, 67 resized and 260 nets
        rerouted, none moved; release 3.0's figures within 2%
-     - 143 added, 128 removed, 3 resized, 303 nets rerouted, 0 moved; power
-       0.998 of release 3.0's
+     - 143 added, 128 removed, 3 resized, 303 nets rerouted (goal missed), 0
+       moved; power 0.998 of release 3.0's
 
-``signoff run signoff/txgb_eco3.toml`` gives SIGNOFF PASS (30 checks, the
-frozen check and both faults among them), its ``--release`` run SIGNOFF PASS
-(31 checks), and the lane skew, latency, scan,
-four-state (with and without ``lane2_clk`` gated), clock, gate and SLVT
-checks and the cone comparisons pass. The proof of the ECO's netlist against
-the patched RTL (``make eco3-equiv``) does not pass: with ``test_mode`` free
-it finds lane 2's pins apart after 288 frames, and with ``test_mode`` held
-low it ends undecided, while sign-off's own equivalence and RTL checks pass
-(r28). Targets were written after the stage's first layout and a partial
-sign-off run, before the first whole one, and the count of rerouted nets was
-raised from 260 to 320 on that run, which counts 303 where the stage counts
-238.
+``signoff run signoff/txgb_eco3.toml`` gives SIGNOFF OPEN. Its 29 other
+checks pass, the frozen check and both faults among them, and its goal of at
+most 260 rerouted nets is missed with 303, because sign-off also counts the
+nets that detailed routing moved beside the 238 that the stage routed. The
+``--release`` run admits no open item, so release 3.1 is not signed off; it
+was not run again after the goal was set back. The
+lane skew, latency, scan, four-state (with and without ``lane2_clk`` gated),
+clock, gate and SLVT checks and the cone comparisons pass. The proof of the
+ECO's netlist against the patched RTL (``make eco3-equiv``) does not pass:
+with ``test_mode`` free it finds lane 2's pins apart after 288 frames, and
+with ``test_mode`` held low it ends undecided, while sign-off's own
+equivalence and RTL checks pass (r28, r29).
+
+Release 3.2, ECO 4
+------------------
+
+Release 3.2 is release 3.1 with ECO 4, a metal-only change on its routed
+database that mends the ring's configuration handshake at ``ring_rst_n``. A
+core whose request synchronizer had already taken the ring's request answers
+it whenever ``core_clk`` runs, but ``ring_rst_n`` dropped the request at
+once. The ring could then load the next update, take that late acknowledge
+as the answer to its new request and drop it, and a core that was gated
+again, or ran slower than ``ring_clk``, never saw the new request, so the
+write was lost. Release 3.1's guard covered only an acknowledge still high
+as the reset ended. The fault was in every release from 1.1.
+
+From ECO 4 on, ``ring_rst_n`` alone leaves a configuration handshake under
+way to complete, and the request falls only on an acknowledge that the
+ring's synchronizer shows. The request and its load are cleared only while
+``core_rst_n`` is asserted too, as the ring sees it through a synchronizer
+of its own, since the core takes no copy from a request that it saw before
+its own reset (TXGB interface, section Handshakes). The kit holds every cell
+that this needs, so the stage takes five spares: a buffer beside the core's
+reset synchronizer taps the ``core_rst_n`` pin's chain, and two flops, an
+inverter and a NAND2 beside the ring make the synchronizer and the
+handshake's reset. The request's and load's gates are rewired. No cell is
+added or moves, and the 15 nets whose pins change are routed on M1 to M4 with
+every other wire held. The bench patch adds a late-acknowledge run, a run
+that updates on the first edges after the reset while the core answers late,
+and a joint-reset run that times the first status snapshot after
+``core_rst_n``.
+
+It is commit ``0acfc8d``. Its figures are release 3.1's but for signal wire,
+233,413 um (+123 um). Power on the workload at TT is 52.09 mW, 1.000 of
+release 3.1's, ``core_clk`` keeps +84.5 ps of setup and +38.2 ps of hold at
+SS and +10.4 ps of hold at FF, shift setup at SS is +198 ps, and the lane
+windows and clock trees are release 3.1's. The ``ring_clk`` tree, whose
+leaf the two spare flops joined, has 3.0 ps of skew at SS in the own clock
+check, and 2.6 ps in the layout tool as in release 3.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+   * - ECO 4 against release 3.1's database
+     - no cell added, removed, resized or moved, at most 15 nets rerouted,
+       the base layers and every layer from V5 up held; release 3.1's
+       figures within 2%
+     - 0 cells added, removed, resized or moved, 15 nets rerouted; power
+       1.000 of release 3.1's
+
+``signoff run signoff/txgb_eco4.toml`` gives SIGNOFF PASS (30 checks) and
+its ``--release`` run SIGNOFF PASS (31, the record among them) (r29). The three faults each fail their run.
+The cone comparisons, in which the two spare flops stand for the
+synchronizer's stages, pass against the patched synthesis and against
+release 3.1's netlist, where only the ring's request and load differ. The
+scan, four-state, clock, gate, lane and latency checks pass, and the
+four-state check fails, as it must, on a ring that never sees
+``core_rst_n``. The proof against the patched RTL (``make eco4-equiv``)
+fails as release 3.1's does, and the model check fails on ``ring_capture``
+hold as in releases 3.0 and 3.1.

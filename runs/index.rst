@@ -298,3 +298,12 @@ forwarded-clock windows are not meaningful (see the records).
      - no global route of its own; 303 nets rerouted
      - 0
      - 12,259 core, 5,979 cells
+   * - r29
+     - ``0acfc8d``
+     - release 3.2, ECO 4 on release 3.1, metal only with five spares: base-layer trial not taken, clock leaf held to M2 to M4; first sign-off FAIL on mutants (25 of 30), a joint-reset bench test added, then SIGNOFF PASS (30 checks); release 3.1 judged again with its goal at 260: SIGNOFF OPEN
+     - +84.5 (sign-off, func SS); lane windows +1.09, lane 2 +5.9
+     - 0
+     - +10.4 (FF); lane 2 window +6.5 (SS)
+     - no global route of its own; 15 nets rerouted
+     - 0
+     - 12,259 core, 5,979 cells

@@ -96,6 +96,26 @@ txgb_eco3,setup_slack_ns,0.001092
 txgb_eco3,synth_cells,32521
 txgb_eco3,timed_endpoints,32583
 txgb_eco3,wire_length_um,233290
+txgb_eco4,bench_coded_gbps,120
+txgb_eco4,bench_cycles,2823
+txgb_eco4,bench_latency_spread_ns,1.952
+txgb_eco4,bench_latency_worst_pin_ns,24.471
+txgb_eco4,bench_latency_worst_rtl_ns,23.971
+txgb_eco4,cell_area_um2,5979.24
+txgb_eco4,core_area_um2,12259.4
+txgb_eco4,die_area_um2,13297.5
+txgb_eco4,excepted_endpoints,4222
+txgb_eco4,exceptions,38
+txgb_eco4,hold_slack_ns,0.001746
+txgb_eco4,max_delays_ns,19.6
+txgb_eco4,multicycles,-1
+txgb_eco4,period_ns,1
+txgb_eco4,power_mw,52.0895
+txgb_eco4,power_to_release_3_1,1.00001
+txgb_eco4,setup_slack_ns,0.001092
+txgb_eco4,synth_cells,32456
+txgb_eco4,timed_endpoints,32587
+txgb_eco4,wire_length_um,233413
 txgb_lp,bench_coded_gbps,120
 txgb_lp,bench_cycles,2823
 txgb_lp,bench_latency_spread_ns,1.952
