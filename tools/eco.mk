@@ -306,3 +306,50 @@ $(ECO4_EQ_DIR)/patched.pass: $(ECO4_DIR)/eco/txgb_eco.v $(ECO4_SYNTH_DIR)/txgb.v
 	  EQ_NETLIST=$(ECO4_DIR)/eco/txgb_eco.v EQ_REMOVE=scan_out EQ_WORK=$(ECO4_EQ_DIR)/patched \
 	  EQ_STAGES=$(ECO4_SYNTH_DIR)/stages tools/equiv.sh $(ECO4_RTL)
 	touch $@
+
+# ECO 5 TOOL STEPS
+# Synthesis of the sources with release 3.2's patches and ECO 5's, for the cones and the proof,
+# and the base-layer stage on release 3.2's routed database.
+ECO5_SYNTH_DIR := $(ECO5_DIR)/synth
+
+$(ECO5_SYNTH_DIR)/txgb.sha256: $(ECO5_RTL) $(TXGB_SDC) tools/synth.tcl tools/tools.mk FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(GATESYN) --version | sha256sum; echo "$(SP_SYNTH_MACROS)" | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO 5 synthesis inputs changed"; fi
+
+$(ECO5_SYNTH_DIR)/txgb.v: $(ECO5_SYNTH_DIR)/txgb.sha256
+	find $(ECO5_SYNTH_DIR) -mindepth 1 ! -name txgb.sha256 -exec rm -rf {} +
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_MACROS="$(SP_SYNTH_MACROS)" $(GATESYN) tools/synth.tcl $(ECO5_SYNTH_DIR) $(ECO5_RTL) \
+	  > $(ECO5_SYNTH_DIR)/txgb.log 2>&1 || { tail -30 $(ECO5_SYNTH_DIR)/txgb.log; exit 1; }
+	grep "FLOW-040" $(ECO5_SYNTH_DIR)/txgb.log
+	cat $(ECO5_SYNTH_DIR)/txgb_summary.txt
+
+ECO5_LAYOUT := $(ECO5_DIR)/eco
+ECO5_RESULTS := $(addprefix $(ECO5_LAYOUT)/,txgb_eco.odb txgb_eco.def txgb_eco.v txgb_eco_ss.spef txgb_eco_ff.spef txgb_eco_tt.spef \
+  txgb_scan_chains.tsv)
+$(ECO5_RESULTS): LEVEL = txgb_sp
+$(ECO5_RESULTS): NETLIST = $(SP_SYNTH_DIR)/txgb.v
+
+$(ECO5_LAYOUT)/txgb_eco.sha256: $(ECO3_FLOW_INPUTS) eco/txgb_eco5.tcl eco/txgb_eco_lib.tcl \
+    $(ECO4_DIR)/eco/txgb_eco.odb $(ECO4_DIR)/eco/txgb_scan_chains.tsv FORCE
+	$(call content_stamp,$(LAYOUT_VERSION))
+
+$(ECO5_RESULTS) &: $(ECO5_LAYOUT)/txgb_eco.sha256
+	STAGE_START=$(ECO4_DIR) STAGE_OUT=$(ECO5_LAYOUT) $(call layout_step,eco/txgb_eco5.tcl,$(ECO5_LAYOUT)/eco.log)
+	grep -E "^(ring|request_age|placed|changed_nets|window|held_nets|cells_|rerouted|router_violations|runtime)" \
+	  $(ECO5_LAYOUT)/txgb_eco.rpt | cut -c1-200
+
+# EQUIVALENCE
+# The ECO's netlist must be proved equal to the RTL with ECO 5's patch.
+ECO5_EQ_DIR := $(ECO5_DIR)/eqcheck
+
+.PHONY: eco5-equiv
+
+eco5-equiv: $(ECO5_EQ_DIR)/patched.pass
+
+$(ECO5_EQ_DIR)/patched.pass: $(ECO5_DIR)/eco/txgb_eco.v $(ECO5_SYNTH_DIR)/txgb.v tools/equiv.sh
+	rm -f $@
+	GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) EQ_THREADS=$(EQ_THREADS) EQ_WALL_S=$(EQ_WALL_S) \
+	  EQ_NETLIST=$(ECO5_DIR)/eco/txgb_eco.v EQ_REMOVE=scan_out EQ_WORK=$(ECO5_EQ_DIR)/patched \
+	  EQ_STAGES=$(ECO5_SYNTH_DIR)/stages tools/equiv.sh $(ECO5_RTL)
+	touch $@
