@@ -28,6 +28,7 @@ include eco/txgb_lp.mk
 include eco/txgb_sp.mk
 include eco/txgb_eco3.mk
 include eco/txgb_eco4.mk
+include eco/txgb_eco5.mk
 include tools/eco.mk
 
 # TARGETS

@@ -1,0 +1,64 @@
+--- a/rtl/txgb_ring.sv
++++ b/rtl/txgb_ring.sv
+@@ -75,7 +75,8 @@
+   logic       cfg_ack_seen;
+ 
+   logic       core_reset_seen_n;
+-  logic       handshake_rst_n;
++  logic       cfg_req_recent;
++  logic       handshake_clear;
+ 
+   // A ring reset clears the acknowledge synchronizer while the core's acknowledge can still be
+   // high, so no load starts until the synchronizer has sampled the acknowledge twice.
+@@ -88,9 +89,7 @@
+ 
+   // A core whose synchronizer has taken the request answers it whenever core_clk runs, so a ring
+   // reset alone leaves a handshake under way to complete: the request falls only on an
+-  // acknowledge that the synchronizer shows. The request and the load are cleared only while
+-  // core_rst_n is asserted as well, as this synchronizer shows it, since the core takes no copy
+-  // from a request that it saw before its own reset.
++  // acknowledge that the synchronizer shows, and no request rises while the ring is in reset.
+   txgb_sync #(
+     .WIDTH (1)
+   ) u_core_reset_sync (
+@@ -100,7 +99,16 @@
+     .q     (core_reset_seen_n)
+   );
+ 
+-  assign handshake_rst_n = rst_n || core_reset_seen_n;
++  // The request is cleared without an acknowledge only while both resets are seen, and only if
++  // it rose no later than the edge on which the synchronizer sampled core_rst_n low, or the ring
++  // was in reset on that edge. The core then met the request first in its own reset and takes no
++  // copy from it. A younger request is kept, since core_rst_n may have released within the
++  // synchronizer's lag and the core may have taken it.
++  always_ff @(posedge clk) begin
++    cfg_req_recent <= !cfg_req && ack_sync_filled[0];
++  end
++
++  assign handshake_clear = !rst_n && !core_reset_seen_n && !cfg_req_recent;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -113,13 +121,17 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (!handshake_rst_n) begin
++    if (!rst_n) begin
+       cfg_loaded <= 1'b0;
++    end else begin
++      cfg_loaded <= cfg_load;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (handshake_clear) begin
+       cfg_req <= 1'b0;
+-    end else if (cfg_load) begin
+-      cfg_loaded <= 1'b1;
+-    end else if (cfg_loaded) begin
+-      cfg_loaded <= 1'b0;
++    end else if (cfg_loaded && rst_n) begin
+       cfg_req <= 1'b1;
+     end else if (cfg_req && cfg_ack_sync) begin
+       cfg_req <= 1'b0;
