@@ -52,7 +52,7 @@ handoff: $(HANDOFF_VIEWS)
 # early sign-off of the placed layout, ECO 1's and ECO 2's model and bench on
 # their patched sources, ECO 2's status-handshake bench, release 2.1's gating
 # bench, the single-port level through placement with its checks, early
-# sign-off, equivalence, bank bench and gating bench, and ECO 4's bench on its
+# sign-off, equivalence, bank bench and gating bench, and ECO 5's bench on its
 # patched sources. The compact and gated levels are no longer placed here, to
 # keep the run near 20 minutes. Each sign-off run has its own folder, because a
 # run empties it.
@@ -60,7 +60,7 @@ SIGNOFF ?= signoff
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: model-check function place check equiv-placed early eco1-model eco1-function eco2-model eco2-function \
-  eco2-handshake lp-gating sp-bank sp-gating sp-check sp-early sp-equiv eco4-function
+  eco2-handshake lp-gating sp-bank sp-gating sp-check sp-early sp-equiv eco5-function
 
 model-check:
 	python3 model/check_model.py
@@ -81,12 +81,12 @@ early: $(BUILD)/place/txgb_placed.def
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LEVELS := txgb:reports txgb_eco1:eco1-own-checks txgb_spares:spares-own-checks txgb_eco2:eco2-own-checks \
   txgb_compact:compact-own-checks txgb_lp:lp-own-checks txgb_sp:sp-own-checks txgb_eco3:eco3-own-checks \
-  txgb_eco4:eco4-own-checks
+  txgb_eco4:eco4-own-checks txgb_eco5:eco5-own-checks
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 SIGNOFF_CONFIGURATIONS := $(foreach entry,$(SIGNOFF_LEVELS),$(firstword $(subst :, ,$(entry))))
 
-signoff: final eco1 spares eco2 compact lp sp eco3 eco4 $(ECO1_SYNTH_DIR)/txgb.v $(ECO2_SYNTH_DIR)/txgb.v \
-  $(ECO3_SYNTH_DIR)/txgb.v $(ECO4_SYNTH_DIR)/txgb.v
+signoff: final eco1 spares eco2 compact lp sp eco3 eco4 eco5 $(ECO1_SYNTH_DIR)/txgb.v $(ECO2_SYNTH_DIR)/txgb.v \
+  $(ECO3_SYNTH_DIR)/txgb.v $(ECO4_SYNTH_DIR)/txgb.v $(ECO5_SYNTH_DIR)/txgb.v
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@ls signoff/*.toml | grep -v -e '_common\.toml$$' -e '\.limits\.toml$$' | sed 's|signoff/||; s|\.toml$$||' | sort > $(SIGNOFF_LOGS)/found.txt
 	@printf '%s\n' $(SIGNOFF_CONFIGURATIONS) | sort | diff - $(SIGNOFF_LOGS)/found.txt \

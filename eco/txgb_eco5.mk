@@ -60,11 +60,13 @@ eco5: $(ECO5_DIR)/eco/txgb_eco.odb $(ECO5_DIR)/gds/txgb.gds $(ECO5_DIR)/eco/txgb
 
 # CONES
 # The ECO's netlist against the patched synthesis and against release 3.2's final netlist. The
-# spare flops stand for the synchronizer's stages and the request's age; release 3.2 holds the
-# synchronizer's flops under their spare names too. Against the synthesis
-# only lane 2's registers may differ, as in ECO 3, and against release 3.2 only the ring's
-# request and load, whose reset terms change. The other spares drive nothing.
-ECO5_AGE_RENAME := --rename 'spare_g09_dff_2=u_ring.cfg_req_recent'
+# spare flops stand for the synchronizer's stages, the request's age and the cleared flag;
+# release 3.2 holds the synchronizer's flops under their spare names too. Against the synthesis
+# only lane 2's registers may differ, as in ECO 3. Against release 3.2 the ring's request, load
+# and pending flag change, and so does the core's request for a copy; the configuration data
+# may, since its load enable changes. The other spares drive nothing.
+ECO5_AGE_RENAME := --rename 'spare_g09_dff_2=u_ring.cfg_req_recent' \
+  --rename 'spare_g09_dff_1=u_ring.cfg_cleared'
 ECO5_RENAMES := --rename 'spare_g14_dff_2=u_ring.u_core_reset_sync.stage_q[0]' \
   --rename 'spare_g14_dff_1=u_ring.u_core_reset_sync.stage_q[1]' $(ECO5_AGE_RENAME)
 
@@ -75,7 +77,8 @@ eco5-cones: $(ECO5_DIR)/eco/txgb_eco.v $(ECO5_DIR)/synth/txgb.v $(ECO4_DIR)/eco/
 	  --report $(ECO5_DIR)/cones/patched.txt > /dev/null || { tail -5 $(ECO5_DIR)/cones/patched.txt; exit 1; }
 	python3 scripts/compare_cones.py --base $(ECO5_DIR)/eco/txgb_eco.v --patched $(ECO4_DIR)/eco/txgb_eco.v \
 	  --liberty $(ECO1_LIBERTY) $(ECO5_AGE_RENAME) --ignore 'port scan_out*' --ignore 'spare_*' \
-	  --ignore 'u_ring.cfg_req_recent*' --expect 'u_ring.cfg_loaded' --expect 'u_ring.cfg_req' \
+	  --ignore 'u_ring.cfg_req_recent*' --ignore 'u_ring.cfg_cleared*' --expect 'u_ring.cfg_loaded' --expect 'u_ring.cfg_req' \
+	  --expect 'u_ring.cfg_pending' --expect 'u_link.cfg_need' --allow 'u_ring.cfg_data*' \
 	  --report $(ECO5_DIR)/cones/released.txt > /dev/null || { tail -5 $(ECO5_DIR)/cones/released.txt; exit 1; }
 	grep -h "^changed" $(ECO5_DIR)/cones/patched.txt $(ECO5_DIR)/cones/released.txt
 

@@ -221,14 +221,81 @@ connect_pins $request_gate [list A1 $clear_n B1 $ring_running]
 connect_pins $loaded_gate [list B $ring_running]
 lappend report_lines "rewired [$request_gate getName] A1 B1 [$loaded_gate getName] B"
 
+# LOADS AFTER A CLEAR
+# The load is an AND4 behind a buffer; its last input is the NAND2 of the
+# core's request for a copy seen low and the update pending's QN. A flop holds
+# the request cleared: the OAI21 of its QN and the load, with the clear, sets
+# it on the clear and ends it on the next load. The pending update then counts
+# only while the flop is low, so the NAND2 takes the NAND2 of the update
+# pending and the flop's QN in place of the pending flag's QN.
+set load_buffer [[driver_of [pin_net $loaded_gate A]] getInst]
+if {![string match BUF* [[$load_buffer getMaster] getName]]} {
+  fail "cfg_loaded's load input is driven by [[$load_buffer getMaster] getName]"
+}
+set load_net [pin_net $load_buffer A]
+set load_gate [[driver_of $load_net] getInst]
+set pending [find_inst {u_ring.cfg_pending$_DFFE_PP_}]
+set pending_n [pin_net $pending QN]
+set either_gate [[driver_of [pin_net $load_gate D]] getInst]
+if {[[$load_gate getMaster] getName] ne "AND4x1_ASAP7_75t_R" || [[$either_gate getMaster] getName] ne "NAND2x1_ASAP7_75t_R" ||
+    [pin_net $either_gate B] ne $pending_n} {
+  fail "the load is not an AND4 whose input D is the NAND2 of the copy request and the pending update"
+}
+set pending_net ""
+foreach iterm [$pending_n getITerms] {
+  set inst [$iterm getInst]
+  if {[string match INV* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+    set pending_net [pin_net $inst Y]
+  }
+}
+if {$pending_net eq ""} {
+  fail "no inverter gives the pending update itself"
+}
+lappend report_lines "load gate [$load_gate getName] net [$load_net getName] either [$either_gate getName] pending [$pending_net getName]"
+
+set cleared_gate [take_spare OAI21x1_ASAP7_75t_R $either_gate]
+set cleared_flop [take_spare DFFHQNx1_ASAP7_75t_R $cleared_gate]
+set pending_gate [take_spare NAND2x1_ASAP7_75t_R $either_gate]
+set cleared_clock [nearest_ring_leaf $cleared_flop]
+set cleared_d [new_net eco5_request_cleared_d]
+set cleared_n [new_net eco5_request_cleared_n]
+set pending_open_n [new_net eco5_pending_open_n]
+connect_pins $cleared_gate [list A1 $cleared_n A2 $load_net B $clear_n Y $cleared_d]
+connect_pins $cleared_flop [list CLK $cleared_clock D $cleared_d QN $cleared_n]
+connect_pins $pending_gate [list A $pending_net B $cleared_n Y $pending_open_n]
+connect_pins $either_gate [list B $pending_open_n]
+lappend report_lines "request_cleared flop [$cleared_flop getName] clock [$cleared_clock getName] gate [$cleared_gate getName] pending [$pending_gate getName]"
+
+# THE CORE'S REQUEST FOR A COPY
+# cfg_need's next state is an AND3; the NAND2 of it and cfg_stale's QN,
+# inverted, waits for the stale flag to fall.
+set need [find_inst {u_link.cfg_need$_DFF_P_}]
+set stale [find_inst {u_link.cfg_stale$_DFFE_PP_}]
+set need_old [pin_net $need D]
+set need_gate [[driver_of $need_old] getInst]
+if {[[$need_gate getMaster] getName] ne "AND3x1_ASAP7_75t_R"} {
+  fail "cfg_need is driven by [[$need_gate getMaster] getName]"
+}
+set stale_n [pin_net $stale QN]
+set need_nand [take_spare NAND2x1_ASAP7_75t_R $need]
+set need_inverter [take_spare INVx2_ASAP7_75t_R $need]
+set need_open_n [new_net eco5_need_open_n]
+set need_d [new_net eco5_need_d]
+connect_pins $need_nand [list A $need_old B $stale_n Y $need_open_n]
+connect_pins $need_inverter [list A $need_open_n Y $need_d]
+connect_pins $need [list D $need_d]
+lappend report_lines "need gate [$need_gate getName] nand [$need_nand getName] inverter [$need_inverter getName] stale_n [$stale_n getName]"
+
 # The kit's cells and tie nets are held from repair, and stay so once used.
-set used [list $recent_gate $recent_flop $both_inverter $clear_gate]
+set used [list $recent_gate $recent_flop $both_inverter $clear_gate $cleared_gate $cleared_flop $pending_gate \
+  $need_nand $need_inverter]
 set tie_nets [lsort -unique $tie_nets]
 foreach object [concat $used $tie_nets] {
   $object setDoNotTouch 1
 }
 set changed_nets [concat [list $recent_d $settled $both_seen $clear_n $handshake_reset_n $ring_running $request_net \
-  $filled_first_n $recent_clock] $tie_nets]
+  $filled_first_n $cleared_d $cleared_n $pending_open_n $load_net $pending_net $pending_n $need_old $stale_n \
+  $need_open_n $need_d] [lsort -unique [list $recent_clock $cleared_clock]] $tie_nets]
 
 foreach inst $used {
   foreach iterm [$inst getITerms] {
@@ -356,4 +423,8 @@ foreach scene {ss ff} delay {max min} {
   report_checks -scenes $scene -to [get_pins [$recent_flop getName]/D] -path_delay $delay \
     -format full -fields {slew capacitance} -digits 1 >> $timing_report
   report_checks -scenes $scene -through [get_pins [$clear_gate getName]/Y] -path_delay $delay -format full -digits 1 >> $timing_report
+  foreach inst [list $cleared_flop $need] {
+    report_checks -scenes $scene -to [get_pins [$inst getName]/D] -path_delay $delay \
+      -format full -fields {slew capacitance} -digits 1 >> $timing_report
+  }
 }

@@ -1,16 +1,45 @@
+--- a/rtl/txgb_link.sv
++++ b/rtl/txgb_link.sv
+@@ -128,7 +128,9 @@
+ 
+   // A request that is already high when the synchronizer first shows it after reset may carry a
+   // value from before the reset. It is acknowledged without a copy, and cfg_need then asks the
+-  // ring for the update register as it stands.
++  // ring for the update register as it stands. cfg_need waits until the synchronizer has shown
++  // the request low, because the ring may have dropped that request without our acknowledge and
++  // must not take the acknowledge as the answer to the copy that cfg_need asks for.
+   logic [1:0] cfg_sync_filled;
+   logic       cfg_req_valid;
+   logic       cfg_stale;
+@@ -156,7 +158,7 @@
+       if (cfg_copy) begin
+         config_valid <= 1'b1;
+       end
+-      cfg_need <= !config_valid && !cfg_copy;
++      cfg_need <= !config_valid && !cfg_copy && !cfg_stale;
+     end
+   end
+ 
 --- a/rtl/txgb_ring.sv
 +++ b/rtl/txgb_ring.sv
-@@ -75,7 +75,8 @@
+@@ -75,7 +75,9 @@
    logic       cfg_ack_seen;
  
    logic       core_reset_seen_n;
 -  logic       handshake_rst_n;
 +  logic       cfg_req_recent;
 +  logic       handshake_clear;
++  logic       cfg_cleared;
  
    // A ring reset clears the acknowledge synchronizer while the core's acknowledge can still be
    // high, so no load starts until the synchronizer has sampled the acknowledge twice.
-@@ -88,9 +89,7 @@
+@@ -84,13 +86,12 @@
+   end
+ 
+   assign cfg_ack_seen = cfg_ack_sync || !ack_sync_filled[1];
+-  assign cfg_load = (cfg_pending || cfg_need_sync) && !cfg_req && !cfg_loaded && !cfg_ack_seen;
++  assign cfg_load = ((cfg_pending && !cfg_cleared) || cfg_need_sync) && !cfg_req && !cfg_loaded &&
++                    !cfg_ack_seen;
  
    // A core whose synchronizer has taken the request answers it whenever core_clk runs, so a ring
    // reset alone leaves a handshake under way to complete: the request falls only on an
@@ -21,7 +50,7 @@
    txgb_sync #(
      .WIDTH (1)
    ) u_core_reset_sync (
-@@ -100,7 +99,16 @@
+@@ -100,7 +101,27 @@
      .q     (core_reset_seen_n)
    );
  
@@ -36,10 +65,21 @@
 +  end
 +
 +  assign handshake_clear = !rst_n && !core_reset_seen_n && !cfg_req_recent;
++
++  // The core still acknowledges a request that was cleared once its clock runs, so after a clear
++  // only the core's own request for a copy starts a load. The core asks only after it has seen
++  // the request low.
++  always_ff @(posedge clk) begin
++    if (handshake_clear) begin
++      cfg_cleared <= 1'b1;
++    end else if (cfg_load) begin
++      cfg_cleared <= 1'b0;
++    end
++  end
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -113,13 +121,17 @@
+@@ -113,13 +134,17 @@
    end
  
    always_ff @(posedge clk) begin

@@ -189,6 +189,8 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--expect", action="append", default=[],
                         help="pattern of the endpoints that must differ; none given means none may")
+    parser.add_argument("--allow", action="append", default=[],
+                        help="pattern of endpoints that may differ, but need not, such as data that a changed enable loads")
     parser.add_argument("--ignore", action="append", default=[],
                         help="pattern of endpoints left out, such as the scan outputs that layout adds")
     parser.add_argument("--rename", action="append", default=[],
@@ -241,7 +243,10 @@ def main():
     expected = [name for name in common if any(fnmatch.fnmatchcase(name, p) for p in arguments.expect)]
     if arguments.expect and not expected:
         failures.append("no endpoint matches " + " ".join(arguments.expect))
-    unexpected = sorted(set(changed) - set(expected))
+    allowed = [name for name in changed if any(fnmatch.fnmatchcase(name, p) for p in arguments.allow)]
+    if allowed:
+        say(f"allowed  {len(allowed)} of the changed endpoints match " + " ".join(arguments.allow))
+    unexpected = sorted(set(changed) - set(expected) - set(allowed))
     unchanged = sorted(set(expected) - set(changed))
     if unexpected:
         failures.append(f"{len(unexpected)} endpoints differ that should not, first {unexpected[0]}")

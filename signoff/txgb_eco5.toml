@@ -12,22 +12,22 @@ name = "fakeram7_128x64"
 model = ["build/eco5/src/rtl/models/fakeram7_128x64.v"]
 
 # FROZEN
-# Release 3.2's routed database is the start. The change takes four spares of the kit and
-# joins them in metal, so the base layers stay as they are. The spare flop joins a leaf of the
-# ring's clock tree. The changed nets' old wires lie on M1 to M5 with V1 to V4, which the
-# change removes, and the new wires are routed on M1 to M4, so those nine masks may change.
-# Every layer above them is held.
+# Release 3.2's routed database is the start. The change takes nine spares of the kit and joins
+# them in metal, so the base layers stay as they are. The two spare flops join a leaf of the
+# ring's clock tree. The changed nets' old wires lie on M1 to M5 with V1 to V4, which the change
+# removes, and the new wires are routed on M1 to M4, so those nine masks may change. Every layer
+# above them is held.
 [frozen]
 start = "build/eco4/eco/txgb_eco.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["spare_g09_dff_2"]
-reason = "the spare flop that holds the request's age joins a leaf of the ring's clock tree"
+except = ["spare_g09_dff_1", "spare_g09_dff_2"]
+reason = "the spare flops that hold the request's age and the cleared flag join a leaf of the ring's clock tree"
 
 # TARGETS
-# Written from the stage's layout before the ECO's first sign-off run. No cell is added,
-# removed, moved or resized. The stage routes the 13 nets whose pins change, the tie net of
-# the spare flop among them, with every other wire held, so no other net may change.
+# Written from the stage's layout before the ECO's first whole sign-off run. No cell is added,
+# removed, moved or resized. The stage routes the 24 nets whose pins change, the five tie nets of
+# the spares taken among them, with every other wire held, so no other net may change.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -46,7 +46,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 13
+max = 24
 
 # Release 3.2's figures (its sign-off record), held within 2%, and its outline exactly.
 [[goal]]
