@@ -88,7 +88,7 @@
       "+test=latency +seed=2 +then=lane2_stop",
       "+test=stop +then=resets",
       "+test=fill +then=modes",
-      "+test=ppm",
+      "+test=ppm +then=ring_reset_after_core_reset",
       "+test=ring +then=handshake",
       "+test=lane2_gated +then=ring_core_reset",
       "+test=ring_reset_update +then=ring_reset_late_ack"

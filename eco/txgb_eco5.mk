@@ -7,6 +7,7 @@ ECO5_PATCHES := $(ECO4_PATCHES) eco/txgb_eco5_design.patch $(wildcard eco/txgb_e
 ECO5_RTL := $(ECO5_SRC)/rtl/txgb_pkg.sv $(addprefix $(ECO5_SRC)/,$(filter-out rtl/txgb_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 .PHONY: eco5-src eco5-model eco5-function eco5 eco5-cones eco5-reports signoff-eco5 eco5-own-checks eco5-xprop-mutant \
+  eco5-powerup eco5-powerup-faults \
   handoff-eco5 check-model-eco5 check-views-eco5
 
 eco5-src: $(ECO5_SRC)/applied
@@ -33,6 +34,26 @@ eco5-model: $(ECO5_SRC)/applied
 
 eco5-function: $(ECO5_SRC)/applied
 	$(SIGNOFF) run signoff/txgb_eco5.toml --only $(FUNCTION_CHECKS) --out $(ECO5_DIR)/signoff/function
+
+# POWER-UP AND LATE-ACKNOWLEDGE BENCH
+# A bench of its own, which reaches inside the ring: power-ups with random handshake flops and
+# ring_clk starting after core_rst_n, and ring resets just after a core reset with random timing.
+# It passes on ECO 5's sources and must fail on each fault below.
+ECO5_POWERUP_FAULTS := eco5_load_in_reset eco5_young_request_cut
+
+eco5-powerup: $(ECO5_SRC)/applied
+	tools/powerup.sh $(ECO5_SRC) $(ECO5_DIR)/powerup
+
+eco5-powerup-faults: $(ECO5_SRC)/applied
+	for fault in $(ECO5_POWERUP_FAULTS); do \
+	  rm -rf $(ECO5_DIR)/faults/$$fault && mkdir -p $(ECO5_DIR)/faults/$$fault/$(ECO5_SRC) && \
+	  cp -r $(ECO5_SRC)/rtl $(ECO5_DIR)/faults/$$fault/$(ECO5_SRC)/ && \
+	  patch -p1 --batch -d $(ECO5_DIR)/faults/$$fault < tests/cases/$$fault.patch > /dev/null || exit 1; \
+	  if tools/powerup.sh $(ECO5_DIR)/faults/$$fault/$(ECO5_SRC) $(ECO5_DIR)/faults/$$fault/powerup > /dev/null; then \
+	    echo "FAIL the power-up bench passed on $$fault"; exit 1; \
+	  fi; \
+	  echo "$$fault: $$(grep -m1 '^FAIL seed' $(ECO5_DIR)/faults/$$fault/powerup/powerup.txt)"; \
+	done
 
 # GDS AND PICTURES
 $(ECO5_DIR)/gds/txgb.sha256: scripts/merge_gds.py $(ECO5_DIR)/eco/txgb_eco.def FORCE
@@ -108,6 +129,8 @@ eco5-own-checks: eco5
 	$(MAKE) --no-print-directory eco5-cones || status=1; \
 	$(MAKE) --no-print-directory eco5-reports || status=1; \
 	$(MAKE) --no-print-directory eco5-xprop-mutant || status=1; \
+	$(MAKE) --no-print-directory eco5-powerup || status=1; \
+	$(MAKE) --no-print-directory eco5-powerup-faults || status=1; \
 	$(MAKE) --no-print-directory eco5-equiv || status=1; \
 	exit $$status
 
