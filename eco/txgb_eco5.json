@@ -81,7 +81,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=cases",
-      "+test=workload",
+      "+test=workload +then=ring_clear_late_ack",
       "+test=two_lane +then=drift",
       "+test=credit +then=saturate",
       "+test=latency +then=ring_reset_first_update",

@@ -37,9 +37,10 @@ eco5-function: $(ECO5_SRC)/applied
 
 # POWER-UP AND LATE-ACKNOWLEDGE BENCH
 # A bench of its own, which reaches inside the ring: power-ups with random handshake flops and
-# ring_clk starting after core_rst_n, and ring resets just after a core reset with random timing.
-# It passes on ECO 5's sources and must fail on each fault below.
-ECO5_POWERUP_FAULTS := eco5_load_in_reset eco5_young_request_cut
+# ring_clk starting after core_rst_n, ring resets just after a core reset with random timing, and
+# cleared requests that a stopped core answers late. It passes on ECO 5's sources and must fail
+# on each fault below.
+ECO5_POWERUP_FAULTS := eco5_load_in_reset eco5_young_request_cut eco5_load_after_clear eco5_need_while_stale
 
 eco5-powerup: $(ECO5_SRC)/applied
 	tools/powerup.sh $(ECO5_SRC) $(ECO5_DIR)/powerup

@@ -82,3 +82,19 @@ max = 1.991
 figure = "power_to_release_3_2"
 value = "power_mw / 52.0895"
 
+# FAULTS
+# A clear that ignores the request's age, a pending update that loads after a clear, and a core
+# that asks for a copy while it still holds a stale request, each caught by its new bench run. A
+# load that the ring's reset leaves standing shows only from a random power-up state, so the
+# power-up bench (make eco5-powerup-faults) catches it.
+[[fault]]
+patch = "tests/cases/eco5_young_request_cut.patch"
+fails = "bench:run/test=ppm,then=ring_reset_after_core_reset"
+
+[[fault]]
+patch = "tests/cases/eco5_load_after_clear.patch"
+fails = "bench:run/test=workload,then=ring_clear_late_ack"
+
+[[fault]]
+patch = "tests/cases/eco5_need_while_stale.patch"
+fails = "bench:run/test=workload,then=ring_clear_late_ack"
