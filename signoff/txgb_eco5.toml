@@ -11,6 +11,12 @@ gds = "build/eco5/gds/txgb.gds"
 name = "fakeram7_128x64"
 model = ["build/eco5/src/rtl/models/fakeram7_128x64.v"]
 
+# POWER
+# The bench's workload run goes on to a ring test with the link stopped, so power is taken from
+# the workload test alone, as for releases 3.0 to 3.2.
+[power]
+workload = "+test=workload"
+
 # FROZEN
 # Release 3.2's routed database is the start. The change takes nine spares of the kit and joins
 # them in metal, so the base layers stay as they are. The two spare flops join a leaf of the
