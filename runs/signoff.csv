@@ -116,6 +116,26 @@ txgb_eco4,setup_slack_ns,0.001092
 txgb_eco4,synth_cells,32456
 txgb_eco4,timed_endpoints,32587
 txgb_eco4,wire_length_um,233413
+txgb_eco5,bench_coded_gbps,120
+txgb_eco5,bench_cycles,2823
+txgb_eco5,bench_latency_spread_ns,1.952
+txgb_eco5,bench_latency_worst_pin_ns,24.471
+txgb_eco5,bench_latency_worst_rtl_ns,23.971
+txgb_eco5,cell_area_um2,5979.24
+txgb_eco5,core_area_um2,12259.4
+txgb_eco5,die_area_um2,13297.5
+txgb_eco5,excepted_endpoints,4224
+txgb_eco5,exceptions,38
+txgb_eco5,hold_slack_ns,0.001752
+txgb_eco5,max_delays_ns,19.6
+txgb_eco5,multicycles,-1
+txgb_eco5,period_ns,1
+txgb_eco5,power_mw,52.0904
+txgb_eco5,power_to_release_3_2,1.00002
+txgb_eco5,setup_slack_ns,0.001086
+txgb_eco5,synth_cells,32419
+txgb_eco5,timed_endpoints,32591
+txgb_eco5,wire_length_um,233746
 txgb_lp,bench_coded_gbps,120
 txgb_lp,bench_cycles,2823
 txgb_lp,bench_latency_spread_ns,1.952
