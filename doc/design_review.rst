@@ -581,3 +581,87 @@ duty of 0.24, 0.78 mW) were recomputed and held. The findings are V1 to V7.
        2.1. The west column now faces west, back to back with the east one,
        which leaves 32.5 um of rows.
      - the floorplan report and the congestion map (r25)
+
+Ring handshake around resets (releases 3.2 and 3.3)
+---------------------------------------------------
+
+ECO 4 (release 3.2) and ECO 5 (release 3.3) change when the ring's
+configuration handshake may drop a request without the core's acknowledge.
+Each change was given, with the sources, the interface notes and the faults
+that it meant to mend, to a reviewer who had no part in it. The reviewers
+worked each reset alone and both together in every order, pulses and edges
+near a clock edge, ``core_clk`` stopped at each point of the handshake,
+``ring_clk`` stopped or starting late, power-up from random flop states and
+an update in the first ring cycle after each reset, first by hand and then
+in benches of their own with random timing. The review of release 3.2 found
+H1 and H2, and that of ECO 5's first form H3 to H5. ECO 5 as released mends
+H1 to H3 and keeps H4 and H5 with the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - ``ring_clk`` first runs after ``core_rst_n`` has released. The
+       ring's load flag powers up high and is not cleared, because the ring
+       does not see the core in reset, so the request rises during the
+       ring's reset and the core copies the unreset data (34 of 1,000 random
+       power-ups on release 3.2, none on 3.1).
+     - serious
+     - ECO 5: the load flag is cleared by the ring's reset and no request
+       rises during it.
+     - the power-up bench (``make eco5-powerup``) and its fault
+       ``eco5_load_in_reset``
+   * - H2
+     - ``ring_rst_n`` falls within two ring edges after ``core_rst_n``
+       releases. The ring still sees the core in reset and drops a request
+       that the core has taken as fresh, and with ``core_clk`` stopped before
+       the copy the late acknowledge ends the next request (81 of 20,000
+       random trials on release 3.2).
+     - serious
+     - ECO 5: a request is dropped only if it rose no later than the ring
+       edge on which the synchronizer sampled ``core_rst_n`` low.
+     - bench test ``ring_reset_after_core_reset`` and the power-up bench,
+       with the fault ``eco5_young_request_cut``
+   * - H3
+     - A request that the core met first in its reset is dropped as H2's
+       fix allows, but the core's synchronizer holds it with ``core_clk``
+       stopped. Once the clock runs, the stale acknowledge ends the ring's
+       next request, and a core slower than ``ring_clk`` then copies a
+       request that the ring has already dropped, whose acknowledge ends the
+       request after it. The update is lost (14 of 16,040 trials on release
+       3.2, 3 on ECO 5's first form).
+     - serious
+     - ECO 5: after a drop the ring loads a pending update only on the
+       core's ``cfg_need``, and the core raises ``cfg_need`` only once its
+       synchronizer has shown the request low. 0 of 16,040 in the
+       reviewer's bench.
+     - bench test ``ring_clear_late_ack`` with the faults
+       ``eco5_load_after_clear`` and ``eco5_need_while_stale``
+   * - H4
+     - An update on one of the two ring edges before ``ring_rst_n`` no longer
+       reaches the core. Release 3.2 raised the request of a load on the
+       reset's first edge.
+     - minor
+     - None. On the ring's first edge of reset such a load cannot be told
+       from H1's power-up state. The interface notes give the outcome.
+     - the reviewer's directed case; the interface notes
+   * - H5
+     - In a four-state simulation ``cfg_req`` stays unknown when both
+       resets are seen together on only two ring edges after the ring's
+       reset synchronizer first clears, where release 3.2 cleared it (122
+       against 71 of 400 power-ups with ``ring_rst_n`` asserted late).
+     - minor
+     - None. Taking the ring's reset into the age flop as it is sampled,
+       not one edge later, removes the unknown but lets a reset that is
+       asserted at a ring edge split the raise from the age, and a young
+       request that the core took could then be dropped, after which no
+       pending update would load until the next core reset. The integration
+       notes ask for four edges of both resets.
+     - the four-state reset check (``make eco5-reports``), which runs both
+       resets over more edges

@@ -129,10 +129,14 @@ power-up. Five of its rules bear on the order:
   gated.
 * From release 3.2 the ring's configuration handshake starts idle when
   ``ring_rst_n`` and ``core_rst_n`` are asserted together on at least four
-  ``ring_clk`` edges, so ``ring_clk`` must run while both are asserted. If
-  it first runs after ``core_rst_n`` has released, the ring can raise a
-  request from its power-up state and the core can copy the ring's unreset
-  configuration data (r29).
+  ``ring_clk`` edges. In release 3.2 ``ring_clk`` must run while both are
+  asserted, because if it first runs after ``core_rst_n`` has released, the
+  ring can raise a request from its power-up state and the core can copy the
+  ring's unreset configuration data (r29). From release 3.3 that order is
+  safe: the ring raises no request during its reset, and the core takes a
+  request that stands high from power-up as stale (r30). A four-state
+  simulation of that order leaves the request unknown, so a simulation of the
+  chip should still run ``ring_clk`` while both resets are asserted.
 
 The sender on the transport link must clear its own credit count while
 ``core_rst_n`` is asserted and starts with no credits after release. The block
@@ -166,10 +170,11 @@ Resets of one domain).
    * - ``ring_rst_n``
      - The ring returns to its reset values. Traffic and the core's
        configuration copy continue. From release 3.2 a configuration
-       handshake whose load came before the reset completes, so the core can
-       take a value that the update register no longer shows, and no other
-       handshake starts. The ring control inputs are ignored while it is
-       asserted.
+       handshake whose request rose before the reset completes, so the core
+       can take a value that the update register no longer shows, and no
+       other handshake starts. From release 3.3 an update whose request has
+       not risen when the reset is asserted does not reach the core. The ring
+       control inputs are ignored while it is asserted.
 
 Port timing
 -----------
@@ -761,6 +766,33 @@ release 3.1's. What differs:
 * The spare cells ``spare_g07_buf_1``, ``spare_g14_dff_1``,
   ``spare_g14_dff_2``, ``spare_g14_inv_2`` and ``spare_g14_nand2_1`` are in
   use. The two flops are not scan flops.
+
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2 with ECO 5, a metal-only change on its routed
+database that uses nine more spares of the kit (TXGB specification, section
+Changes after release). Its views come from ``make handoff-eco5`` in
+``build/eco5/handoff``, with the same file names as release 3.2's. Ports,
+pins, outline, clocks, modes, budgets, scan chains and every base layer are
+release 3.2's. What differs:
+
+* ``ring_clk`` may first run after ``core_rst_n`` has released. The core
+  copies no unreset configuration data (TXGB interface, section Handshakes).
+* ``ring_rst_n`` asserted just after ``core_rst_n`` releases no longer loses
+  an update, whatever ``core_clk`` does.
+* An update whose request has not risen when ``ring_rst_n`` is asserted, at
+  most two ``ring_clk`` edges after its ``ring_update``, does not reach the
+  core. Release 3.2 still delivered an update loaded on the reset's first
+  edge.
+* With ``test_mode`` high, where the reset synchronizers are bypassed, a
+  ``core_rst_n`` pulse with ``core_clk`` stopped does not reset the core, and
+  a ring that cleared its request then waits for the core's ``cfg_need``
+  until the next core reset. ``test_mode`` is high only in scan test.
+* The spare cells ``spare_g09_dff_1``, ``spare_g09_dff_2``,
+  ``spare_g09_inv_2``, ``spare_g09_nand2_2``, ``spare_g14_inv_1``,
+  ``spare_g14_nand2_2``, ``spare_g14_nand2_3``, ``spare_g14_nor2_2`` and
+  ``spare_g14_oai21_2`` are in use. The two flops are not scan flops.
 
 Known weaknesses
 ----------------

@@ -416,30 +416,58 @@ clock stands completes once that clock runs again.
        request that the reset had cut. In both cases the core kept the
        earlier value.
    * - ``ring_rst_n`` alone
-     - from release 3.2 a configuration handshake whose load came before the
-       reset completes. The ring holds its request through the reset until
-       it has seen the core's acknowledge, and the core takes the value that
-       the request carries. A load on the reset's first edge still raises
-       its request, and no handshake starts on later edges of the reset. Up to release 3.1 the reset dropped the request, and the
-       core either took that value or kept its copy. A capture after the
-       reset shows the update register's reset values in bits 24:0, which
-       can differ from the core's copy. Bits 169:25 show their reset values
-       until the next status snapshot arrives, within about 10 ring cycles,
-       and from then on the core's applied mode and seed and its counters.
+     - from release 3.2 a configuration handshake whose request rose before
+       the reset completes. The ring holds its request through the reset
+       until it has seen the core's acknowledge, and the core takes the value
+       that the request carries. From release 3.3 no request rises while the
+       reset is asserted, and a load whose request has not yet risen is
+       dropped with the update register. An update on one of the two ring
+       edges before the reset therefore does not reach the core, which keeps
+       its copy. Release 3.2 still raised the request of a load on the
+       reset's first edge. Up to release 3.1 the reset dropped the request,
+       and the core either took that value or kept its copy. A capture after
+       the reset shows the update register's reset values in bits 24:0,
+       which can differ from the core's copy. Bits 169:25 show their reset
+       values until the next status snapshot arrives, within about 10 ring
+       cycles, and from then on the core's applied mode and seed and its
+       counters.
    * - ``ring_rst_n`` and ``core_rst_n`` asserted together on four or more
        ``ring_clk`` edges
-     - from release 3.2 the ring drops its request and load, since it
-       samples ``core_rst_n`` through a synchronizer of its own. The core
-       takes no copy from a request that it saw before its own reset, and
-       asks for one when ``core_rst_n`` releases. A shorter overlap can leave
-       the handshake to complete as for ``ring_rst_n`` alone, and the core
-       then acknowledges the request without a copy. The ring clears on any
-       edge at which its own reset is asserted and its synchronizer shows
-       ``core_rst_n`` low, so ``ring_rst_n`` asserted within two ring edges
-       after ``core_rst_n`` releases can still drop a request that the core
-       has taken; if ``core_clk`` then stops before the copy and runs again
-       slower than ``ring_clk``, the late answer can end the next request
-       and that update is lost. This case stays open (r29).
+     - from release 3.2 the ring drops its request, since it samples
+       ``core_rst_n`` through a synchronizer of its own. The core takes no
+       copy from a request that it saw before its own reset, and asks for one
+       when ``core_rst_n`` releases. A shorter overlap can leave the
+       handshake to complete as for ``ring_rst_n`` alone, and the core then
+       acknowledges the request without a copy. From release 3.3 the ring
+       drops its request only if the request rose no later than the ring edge
+       on which its synchronizer sampled ``core_rst_n`` low. A younger request
+       stays up through the reset and ends on the core's acknowledge, because
+       ``core_rst_n`` may have released within the synchronizer's two-edge lag
+       and the core may have taken it. Release 3.2 dropped any request on
+       such an edge, so ``ring_rst_n`` asserted within two ring edges after
+       ``core_rst_n`` released could drop a request that the core was about
+       to copy (r29).
+   * - the ring has dropped a request without an acknowledge
+     - from release 3.3 the ring starts no load for a pending update until the
+       core asks for a copy, and the core asks only once its synchronizer has
+       shown the request low after its reset. A core that took the dropped
+       request before ``core_clk`` stopped still acknowledges it when the
+       clock runs again, and that acknowledge can no longer end a later
+       request. The copy that the core then asks for carries the update
+       register as it stands. In release 3.2 the late acknowledge could end
+       the next request, and that update was lost when ``core_clk`` ran
+       slower than ``ring_clk`` (r29, r30).
+   * - ``ring_clk`` first runs after ``core_rst_n`` has released, with
+       ``ring_rst_n`` asserted
+     - from release 3.3 the ring raises no request during its reset, and its
+       request keeps its power-up value until the core answers it. The core
+       takes a request that is high from its first sample as stale, so it
+       copies no unreset data, and asks for a copy. In a four-state
+       simulation the request then stays unknown, so it has a known value
+       only when ``ring_clk`` runs on three or more edges while both resets
+       are asserted. In release 3.2 a load in the ring's power-up state could
+       raise a request during the reset, and the core could copy the unreset
+       data (r29).
    * - a capture on the edge at which a new snapshot arrives
      - the capture loads the snapshot held before that edge
    * - snapshot age
@@ -504,7 +532,10 @@ acknowledge is seen low.
        copy have ended. The ring samples it on the 10th or 11th
        ``ring_clk`` edge after the reset ends, or the 13th or 14th when a
        configuration request from before the reset is still high then,
-       against 7 to 9 in release 1.3.
+       against 7 to 9 in release 1.3. From release 3.3 the core asks for
+       that copy one core cycle after it drops its stale acknowledge, which
+       can move the later case by one ring cycle. That case was not measured
+       for release 3.3.
    * - ``core_rst_n`` cuts a status handshake short with ``ring_clk``
        stopped, or below 38 MHz
      - the ring can sample the snapshot while the core loads a new one, so a

@@ -701,6 +701,10 @@ a base-layer ECO, with the reason written down, where it does not.
      - ECO 4 on release 3.1: ``ring_rst_n`` alone no longer ends a
        configuration handshake under way
      - metal only
+   * - 3.3
+     - ECO 5 on release 3.2: the ring's configuration handshake around a
+       core reset, at power-up and in the ring's synchronizer lag
+     - metal only
 
 ECO 3 needs a register with an asynchronous reset for each of lane 2's 64
 bits, which the kit does not hold, so it is a base-layer change. Each new
@@ -721,6 +725,21 @@ Its five cells, a buffer, two flops, an inverter and a NAND2, are spares of
 the kit, so it is metal only. The pin's path to the new synchronizer is
 bounded like its path to the core's own, by one ``core_clk`` period with no
 hold check.
+
+ECO 5 clears ``cfg_loaded`` with the ring's reset again and raises no
+request while that reset is asserted. It drops the request without an
+acknowledge only while both resets are seen and only if the request rose no
+later than the ring edge on which the synchronizer sampled ``core_rst_n``
+low, which a flop of the request's age tells. After such a drop a flop holds
+the ring from loading a pending update until the core's ``cfg_need`` asks
+for a copy, and the core raises ``cfg_need`` only once its synchronizer has
+shown the request low after its reset. The age rule needs the ring to sample
+the pin no later than about two ``core_clk`` cycles after the core's reset
+synchronizer does, since the core takes no request before then. Both paths
+are bounded by one ``core_clk`` period, and the pin reaches the ring's
+synchronizer 283 ps after the port at SS (r30). The nine cells, two flops, a
+NOR2, three NAND2, two inverters and an OAI21, are spares of the kit, so it is
+metal only.
 
 Spare cells
 ~~~~~~~~~~~

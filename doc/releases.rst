@@ -449,3 +449,77 @@ four-state check fails, as it must, on a ring that never sees
 ``core_rst_n``. The proof against the patched RTL (``make eco4-equiv``)
 fails as release 3.1's does, and the model check fails on ``ring_capture``
 hold as in releases 3.0 and 3.1.
+Release 3.3, ECO 5
+------------------
+
+Release 3.3 is release 3.2 with ECO 5, a metal-only change on its routed
+database that mends the two faults that a review of release 3.2 found in the
+ring's configuration handshake, and a third that the review of ECO 5's first
+form found (r29, r30).
+
+* Power-up. With ``ring_clk`` first running after ``core_rst_n`` had
+  released, release 3.2's ring did not see the core in reset and left its
+  load flag uncleared, so a flag that powered up high raised a request during
+  the ring's own reset and the core copied the unreset data.
+* Synchronizer lag. The ring sees ``core_rst_n`` two of its edges late, and
+  release 3.2 dropped its request on any edge of its own reset on which it
+  saw the core in reset. A ring reset just after ``core_rst_n`` released
+  could so drop a request that the core had already taken, and the core's
+  late answer then ended the next request.
+* Late acknowledge of a cleared request. Even a request that the core met
+  first in its reset is acknowledged once ``core_clk`` runs, as a stale
+  request. That acknowledge could end the ring's next request, and when the
+  core ran slower than ``ring_clk`` an update was lost.
+
+From ECO 5 on, the load flag is cleared by the ring's reset again and no
+request rises during it. The request is dropped without an acknowledge only
+while both resets are seen and only if it rose no later than the ring edge on
+which the synchronizer sampled ``core_rst_n`` low, which a flop of the
+request's age tells. After such a drop the ring starts no load for a pending
+update until the core asks for a copy, and the core asks only once it has
+seen the request low (TXGB interface, section Handshakes). The kit holds every
+cell that this needs, so the stage takes nine spares: in the ring a NOR2 and a
+flop for the request's age, an inverter and a NAND2 for the clear, a flop and
+an OAI21 for the cleared flag and a NAND2 on the pending update, and in the
+core a NAND2 and an inverter on ``cfg_need``. No cell is added or moves, and
+the 24 nets whose pins change are routed on M1 to M4 with every other wire
+held.
+The bench patch, written by a second engineer, adds two runs, each chained
+after an existing one: ``ring_reset_after_core_reset`` fails release 3.2 in
+11 of 24 rounds, and ``ring_clear_late_ack`` in 8 of 24; both pass on
+release 3.3. A bench of its own, which reaches inside the ring
+(``make eco5-powerup``), repeats the power-up, the ring reset after a core
+reset and the cleared request in 500 random trials each, with no bad trial
+on release 3.3, and fails on each of four fault patches (TXGB design review,
+H1 to H3).
+
+It is commit ``ad6d836``. Its figures are release 3.2's but for signal
+wire, 233,746 um (+333 um), ``core_clk`` setup at SS, +83.2 ps (-1.3 ps), and
+the ``ring_clk`` tree, whose leaf the two spare flops joined, with 4.5 ps of
+skew at SS in the own clock check. Power on the workload at TT is 52.09 mW,
+1.000 of release 3.2's, and ``core_clk`` keeps +38.2 ps of hold at SS and
++10.4 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+   * - ECO 5 against release 3.2's database
+     - no cell added, removed, resized or moved, at most 24 nets rerouted,
+       the base layers and every layer from V5 up held; release 3.2's
+       figures within 2%
+     - 0 cells added, removed, resized or moved, 24 nets rerouted; power
+       1.000 of release 3.2's
+
+``signoff run signoff/txgb_eco5.toml`` gives SIGNOFF PASS (30 checks) and
+its ``--release`` run SIGNOFF PASS (31, the record among them) (r30). The
+four fault patches each fail their run or the power-up bench. The cone
+comparisons, in which the four spare flops stand for the synchronizer's
+stages, the request's age and the cleared flag, pass against the patched
+synthesis and against release 3.2's netlist. The scan, four-state, clock,
+gate, lane and latency checks pass, and the four-state check fails, as it
+must, on a ring that never sees ``core_rst_n``. The proof against the
+patched RTL (``make eco5-equiv``) fails as releases 3.1 and 3.2 do, and the
+model check fails on ``ring_capture`` hold as in releases 3.0 to 3.2.

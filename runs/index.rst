@@ -307,3 +307,12 @@ forwarded-clock windows are not meaningful (see the records).
      - no global route of its own; 15 nets rerouted
      - 0
      - 12,259 core, 5,979 cells
+   * - r30
+     - ``ad6d836``
+     - release 3.3, ECO 5 on release 3.2, metal only with nine spares: first form (four spares) reviewed and revised for a late acknowledge of a cleared request; a run failed the power goal on a workload run chained to a ring test, power then taken from the workload test alone; SIGNOFF PASS (30 checks)
+     - +83.2 (sign-off, func SS); lane windows +1.09, lane 2 +5.9
+     - 0
+     - +10.4 (FF); lane 2 window +6.5 (SS)
+     - no global route of its own; 24 nets rerouted
+     - 0
+     - 12,259 core, 5,979 cells
