@@ -532,10 +532,7 @@ acknowledge is seen low.
        copy have ended. The ring samples it on the 10th or 11th
        ``ring_clk`` edge after the reset ends, or the 13th or 14th when a
        configuration request from before the reset is still high then,
-       against 7 to 9 in release 1.3. From release 3.3 the core asks for
-       that copy one core cycle after it drops its stale acknowledge, which
-       can move the later case by one ring cycle. That case was not measured
-       for release 3.3.
+       against 7 to 9 in release 1.3.
    * - ``core_rst_n`` cuts a status handshake short with ``ring_clk``
        stopped, or below 38 MHz
      - the ring can sample the snapshot while the core loads a new one, so a

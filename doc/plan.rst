@@ -570,7 +570,7 @@ Resets of one domain
    * - ``ring_rst_n``
      - resets the ring's shift and update registers to their reset values.
        Traffic and the core's configuration copy continue. A configuration
-       handshake whose load came before the reset completes, and no other
+       handshake whose request rose before the reset completes, and no other
        starts. ``ring_capture``, ``ring_shift`` and ``ring_update`` are ignored
        while it is asserted.
 
